@@ -1,0 +1,126 @@
+.. ---------------------------------------------------------------------------
+.. design_review.rst    Review findings on the Glarus-CFR plan
+.. ---------------------------------------------------------------------------
+
+================================
+Glarus-CFR Design Review Record
+================================
+
+1. Scope
+========
+
+The plan was reviewed before design work against the requirements alone. Each
+finding below came with a concrete failing case, and the plan carries its
+fix. The table gives the failing case, the severity, the fix and the test or
+run that covers it. Where a covering test or run does not exist yet, the last
+column says so.
+
+2. Findings
+===========
+
+The findings are listed in the following table.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 7 30 23
+
+   * - ID
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - DR-1
+     - Parabolic rounding gives five offsets (-1/2 to +1/2) but the first
+       plan had four phases and a 3-bit window position. A peak at position
+       0 with d = -1/2 needed its first tap a cycle early, and one at
+       position 7 with d = +1/2 wrapped to position 0.
+     - high
+     - The centre is base - phase/4 with base n or n + 1, so a pulse never
+       starts early. The position is 4 bits (0 to 8), the held state 62
+       bits, and the free test compares bases.
+     - Model tests of the five offsets. Bench run ``boundaries``: d = -1/2
+       and +1/2 at positions 0 and 7, peaks 64 samples apart on a full set
+       of generators.
+   * - DR-2
+     - Comparing 4|a| with 1 and 3 times 2b put the decision points at
+       |d| = 1/4 and 3/4. m = 0.50, 0.64, 0.30 gave d = -0.208, rounded to 0
+       instead of -1/4.
+     - medium
+     - Compare 4|a| with b2 and 3 b2, b2 being the negated second difference,
+       ties away from zero.
+     - Model test sweeping d across every decision point. Bench run
+       ``boundaries`` on each side of 1/8 and 3/8.
+   * - DR-3
+     - The gain tables were indexed by squared magnitude, so I = 0.5, Q = 0
+       read entry 64 instead of 128.
+     - high
+     - Index min(255, floor(256 |y|)), the exact integer square root of
+       floor(65536 |y|^2), in three stages.
+     - Bench run ``gain_index`` with magnitudes on both sides of several
+       index boundaries and a gain table whose entries all differ.
+   * - DR-4
+     - The kit's fakeram7_256x32 model ORs writes into the old word and
+       gives unknown read data after every idle cycle, so an idle generator
+       multiplied unknown data into the canceller sum.
+     - high
+     - Own models of both macros. RAM read data is used only in the cycle
+       after a read.
+     - The four-state reset run. The gate-level runs from random and
+       all-ones starts are not run yet.
+   * - DR-5
+     - With a toggle handshake, a clk_core reset made the core repeat the
+       last CTRL write and unmute the block, and a request issued during the
+       reset was acknowledged without being performed.
+     - high
+     - Four-phase handshake, response reset to 0, a new request only after
+       the response is seen low. A transfer in flight is performed once after
+       the reset, and CORE_RESET_SEEN records it.
+     - Bench runs ``reset_core``, ``reset_cfg`` and ``reset_both``, each with
+       an access in the first cycle after the reset ends.
+   * - DR-6
+     - A clk_core reset during a pulse left the gated output register at one
+       tap, subtracted from every later sample. A normal pulse end left tap
+       63 behind.
+     - high
+     - A generator's output is zero whenever it has no tap in flight, by a
+       valid flag with a reset.
+     - Bench run ``reset_core``: reset in mid-pulse, then traffic without
+       peaks, against the model. Netlist runs are not run yet.
+   * - DR-7
+     - After a reset, the first valid output used delay RAM words written
+       before it, while the model treats invalid cycles as zero.
+     - medium
+     - The input register's data is zero for invalid cycles and in reset, and
+       a delayed sample is zeroed unless its valid flag is set.
+     - Bench run ``reset_core``, first outputs after the reset.
+   * - DR-8
+     - Control bits acting on several stages at once put pulses from peaks
+       found during a table load into about 60 samples after an unmute, and
+       a table write could land under samples in flight.
+     - medium
+     - Control bits travel with each sample. A table-set access after mute is
+       held until every unmuted sample has left the output.
+     - Bench runs ``control`` (each bit toggled in mid-traffic) and
+       ``tables`` (a table write in the cycle after mute is set).
+   * - DR-9
+     - A clock gate on a RAM clock pin gave a 263 ps transition at TT and
+       needed about 120 ps of hold padding on about 480 RAM inputs at FF.
+     - high
+     - RAM clocks are never gated. Every RAM clock pin is a sink of the
+       main tree.
+     - Clock tree run record (not run yet).
+   * - DR-10
+     - Equal thirds of the width put 62% and 61% of the east and middle
+       sections under cells and macros, and 34% of the west.
+     - medium
+     - Section widths follow cell area, 22%, 38% and 40% from west to east.
+     - Section densities from the floorplan check at the first placement.
+   * - DR-11
+     - After stitching, scan_out is driven by a chain's last flip-flop in
+       func mode with no budget or exception, so 32 ports were unconstrained.
+     - medium
+     - In func mode scan_en's case analysis holds the scan inputs off, and
+       scan_out has a false path with that reason. Scan ports are timed in
+       shift mode only.
+     - ``signoff run --early`` in both modes, checks constrained, sdc and
+       exceptions.

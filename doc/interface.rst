@@ -1,0 +1,142 @@
+.. ---------------------------------------------------------------------------
+.. interface.rst    Glarus-CFR ports, registers and tables
+.. ---------------------------------------------------------------------------
+
+===========================
+Glarus-CFR Interface
+===========================
+
+1. Ports
+========
+
+The ports are listed in the following table. Data ports are registered
+directly inside the block.
+
+================  ===  =====  =====  ========  ====================================
+Port              Dir  Width  Edge   Clock     Description
+================  ===  =====  =====  ========  ====================================
+s_axis_tdata      in   32     west   clk_core  I in [15:0], Q in [31:16], Q1.15
+s_axis_tvalid     in   1      west   clk_core  sample valid, no tready
+m_axis_tdata      out  32     east   clk_core  same packing, zero while tvalid low
+m_axis_tvalid     out  1      east   clk_core  s_axis_tvalid 74 cycles later
+cfg_req           in   1      north  clk_cfg   request, held until cfg_ack
+cfg_write         in   1      north  clk_cfg   1 write, 0 read
+cfg_addr          in   14     north  clk_cfg   word address
+cfg_wdata         in   32     north  clk_cfg   write data
+cfg_ack           out  1      north  clk_cfg   one-cycle acknowledge
+cfg_rdata         out  32     north  clk_cfg   read data with cfg_ack, else zero
+clk_core          in   1      north            1.125 GHz processing clock
+clk_cfg           in   1      north            250 MHz register clock
+rst_core_n        in   1      north  async     clk_core domain reset, active low
+rst_cfg_n         in   1      north  async     clk_cfg domain reset, active low
+test_mode         in   1      north  static    1 in scan, bypasses reset synchronizers
+scan_en           in   1      north  shift     scan shift enable, forces clock gates on
+scan_in           in   16     north  shift     chain inputs
+scan_out          out  16     north  shift     chain outputs, tied low in the RTL
+================  ===  =====  =====  ========  ====================================
+
+2. Sample streams
+=================
+
+One sample is taken in every clk_core cycle in which s_axis_tvalid is high.
+There is no backpressure. The output sample for an input captured at clock
+edge e leaves the output register at edge e + 74, with m_axis_tvalid equal to
+the input's s_axis_tvalid. While clk_core's domain is in reset, and for 74
+cycles after it, m_axis_tvalid is low.
+
+3. Register port protocol
+=========================
+
+A transfer starts when cfg_req is high at a rising edge of clk_cfg while the
+port is idle. cfg_write, cfg_addr and cfg_wdata must be held with cfg_req
+until the edge at which cfg_ack is high. cfg_ack is high for exactly one
+cycle, and cfg_rdata carries the read data in that cycle and is zero
+otherwise. A write returns cfg_rdata = 0. cfg_req may stay high after
+cfg_ack, and is then a new transfer. Transfers are performed one at a time in
+the order issued.
+
+The bridge passes the request to clk_core with a four-phase handshake through
+two-stage synchronizers and returns the response the same way. A register
+transfer takes about 4 clk_cfg cycles and 6 clk_core cycles. A table-set
+access can be held longer (section 5).
+
+4. Register map
+===============
+
+Addresses are word addresses. The map is given in the following table. An
+address not listed reads 0 and ignores writes, and is acknowledged.
+
+===============  ===================  ======  ===========================================
+Address          Name                 Access  Description
+===============  ===================  ======  ===========================================
+0x0000           ID                   RO      0x47430100 + NUM_PULSE_GEN
+0x0001           CTRL                 RW      control bits
+0x0002           STATUS               W1C     sticky status
+0x0003           THRESHOLD            RW*     T2, squared threshold, U2.22
+0x0004           DROP_COUNT           RO/WC   peaks passed uncancelled
+0x0100-0x01FF    SCALE                RW*     coefficient table
+0x0200-0x02FF    GAIN0                RW*     predistorter gain, tap 0
+0x0300-0x03FF    GAIN1                RW*     predistorter gain, tap 1
+0x0400-0x04FF    GAIN2                RW*     predistorter gain, tap 2
+0x1000-0x10FF    PULSE0               RW*     pulse table of generator 0
+0x1100+0x100 k   PULSEk               RW*     pulse table of generator k < NUM_PULSE_GEN
+0x3FFF           BRIDGE_STATUS        RO/W1C  answered by the bridge on clk_cfg
+===============  ===================  ======  ===========================================
+
+RW* marks the table set, which is accessible only while muted (section 5).
+Table words are 32 bits and read back as written.
+
+The fields are listed in the following table.
+
+==============  ======  ===============  =======  ==============================================
+Register        Bits    Field            Reset    Description
+==============  ======  ===============  =======  ==============================================
+CTRL            0       MUTE             1        output zero, table set accessible
+CTRL            1       CFR_EN           0        peaks detected and cancelled
+CTRL            2       DPD_BYPASS       1        G0 = 1, G1 = G2 = 0
+STATUS          0       TABLE_LOCKED     0        a table-set write was dropped while unmuted
+THRESHOLD       23:0    T2               0xFFFFFF squared threshold
+DROP_COUNT      15:0    COUNT            0        saturating count, any write clears it
+BRIDGE_STATUS   0       CORE_IN_RESET    -        clk_core's domain is in reset (live)
+BRIDGE_STATUS   1       CORE_RESET_SEEN  1        sticky, set by every clk_core reset
+==============  ======  ===============  =======  ==============================================
+
+Unused bits read 0. Registers have no read side effects. W1C bits are
+cleared by writing 1.
+
+5. Table words
+==============
+
+The table words are given in the following table. The address within a
+window is the table index.
+
+=========  ==================  ===============================================
+Table      Index               Word
+=========  ==================  ===============================================
+SCALE      m[22:15]            [15:0] gk, [31:16] dk, both signed Q1.15
+GAIN0..2   isqrt index         [15:0] Gi, [31:16] Gq, both signed Q2.14
+PULSEk     {phase[1:0], tap}   [11:0] hi, [27:16] hq, both signed Q1.11
+=========  ==================  ===============================================
+
+6. Concurrent requests
+======================
+
+Where requests can meet on one register, table or RAM, the outcome is fixed
+as given in the following table.
+
+=================================================  =========================================
+Case                                               Outcome
+=================================================  =========================================
+Table-set write while CTRL.MUTE = 0                dropped, STATUS.TABLE_LOCKED set, acknowledged
+Table-set read while CTRL.MUTE = 0                 returns 0, acknowledged
+Table-set access in the cycle after MUTE is set    held until the last unmuted sample leaves
+Table access and data path read, same RAM, cycle   table access wins, only muted samples in flight
+CTRL write while a table access is held            waits behind it, transfers are in order
+Access while clk_core's domain is in reset         held, except BRIDGE_STATUS, which answers
+Access in the first cycle after clk_core reset     performed once after the reset ends
+Transfer in flight when clk_core resets            performed once after the reset ends
+Transfer in flight when clk_cfg resets             finished or dropped by the core, no cfg_ack
+Access in the first cycle after clk_cfg reset      performed normally
+STATUS write and a new TABLE_LOCKED event          the event wins
+DROP_COUNT write and an uncancelled peak, cycle    the write wins, count 0
+=================================================  =========================================

@@ -1,0 +1,379 @@
+.. ---------------------------------------------------------------------------
+.. specification.rst    Glarus-CFR block specification
+.. ---------------------------------------------------------------------------
+
+==========================
+Glarus-CFR Specification
+==========================
+
+1. Overview
+===========
+
+Glarus-CFR is the crest-factor reduction (CFR) and digital predistortion (DPD)
+engine of one transmit path. It takes one complex sample per ``clk_core``
+cycle on an AXI4-Stream input at the west edge, cancels peaks above a
+programmable threshold by subtracting scaled pulses, predistorts the result
+with a three-tap memory polynomial and drives the DAC interpolator from an
+AXI4-Stream output at the east edge. Software loads the tables through a
+register port on ``clk_cfg`` while the carrier is muted.
+
+The block is hardened flat on ASAP7 as the single level ``glarus_cfr``. It
+runs at 1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C) with 5% on-chip
+variation, holds nine SRAM macros and about 52,000 standard cells.
+
+The main figures are listed in the following table.
+
+==============================  ==========================================
+Figure                          Value
+==============================  ==========================================
+Throughput                      1 sample per ``clk_core`` cycle
+Peaks cancelled                 up to ``NUM_PULSE_GEN`` in any 64 samples
+Latency, input to output        74 ``clk_core`` cycles, constant
+Sample format                   complex, signed Q1.15 (I and Q)
+Pulse generators                ``NUM_PULSE_GEN`` = 4 (3 to 5 accepted)
+Pulse length                    64 taps, 4 quarter-sample phases
+Predistorter                    3 taps, complex Q2.14 gains, 256 entries
+SRAMs                           8 x fakeram7_256x32, 1 x fakeregfile_64x64
+==============================  ==========================================
+
+2. Number formats and arithmetic
+================================
+
+2.1 Formats
+-----------
+
+The formats used in the data path are listed in the following table. A
+signed format Qm.n holds m integer bits including the sign and n fraction
+bits.
+
+==========================  ========  ======  ==============================
+Quantity                    Format    Bits    Scale of one LSB
+==========================  ========  ======  ==============================
+Sample I, Q                 Q1.15     16      2^-15
+Squared magnitude m         U2.22     24      2^-22
+Threshold T2                U2.22     24      2^-22
+Scale table value, slope    Q1.15     16      2^-15
+Gain g, coefficient c       Q1.15     16      2^-15
+Pulse tap h                 Q1.11     12      2^-11
+Pulse sample p              Q1.15     16      2^-15
+Predistorter gain G         Q2.14     16      2^-14
+Predistorter index          U8        8       1/256 of full scale
+==========================  ========  ======  ==============================
+
+2.2 Rounding and saturation
+---------------------------
+
+Every rounding in the data path is to nearest with ties away from zero. For a
+signed integer v and a shift of s bits it is computed as::
+
+    rna(v, s) = (v + 2^(s-1) - (v < 0 ? 1 : 0)) >>> s
+
+where ``>>>`` is an arithmetic shift (floor division by 2^s). For example
+rna(-3, 1) = -2, rna(3, 1) = 2 and rna(-5, 2) = -1.
+
+``sat16(v)`` clips a signed integer to the range -32768 to 32767. Each
+rounding that produces a 16-bit value is followed by ``sat16``. Sums are
+carried at full width and saturate only where this specification says so.
+
+3. Data path
+============
+
+The data path advances every ``clk_core`` cycle, valid or not. Sample n is the
+value held in the input register in cycle n. An invalid sample carries zero
+data through the whole data path. Equations below give the value of sample n
+in the reference model, which is bit-exact with the RTL.
+
+3.1 Input stage
+---------------
+
+The input register captures ``s_axis_tdata`` and ``s_axis_tvalid`` with no
+logic ahead of it. In the same cycle the control bits MUTE, CFR_EN and
+DPD_BYPASS of the CTRL register (section 5 of the interface specification)
+are registered beside the sample and travel with it to the output. The
+sample's data is::
+
+    valid[n] = s_axis_tvalid (registered), 0 while clk_core's domain is in reset
+    xi[n]    = valid[n] ? tdata[15:0]  : 0
+    xq[n]    = valid[n] ? tdata[31:16] : 0
+
+A sample is eligible as a peak only if ``en[n] = valid[n] & !mute[n] & cfr[n]``.
+
+3.2 Peak detector
+-----------------
+
+The squared magnitude keeps the 24 upper bits of the 32-bit sum of squares::
+
+    m[n] = (xi[n]^2 + xq[n]^2) >> 8                 (0 to 2^23)
+
+Sample n is a candidate when all of the following hold, where T2 is the
+THRESHOLD register and m of a sample before the first one after a reset is
+zero::
+
+    en[n] = 1
+    m[n]   > T2
+    m[n-1] < m[n]
+    m[n]  >= m[n+1]
+
+A plateau therefore yields one candidate, at its first sample.
+
+3.3 Peak position and phase
+---------------------------
+
+The offset of the parabola's vertex from sample n is d = a / (2b), with::
+
+    a  = m[n-1] - m[n+1]
+    b2 = 2 m[n] - m[n-1] - m[n+1]                  (b2 = -b > 0 at a candidate)
+
+|d| = |a| / (2 b2) is at most 1/2 at a candidate. It is rounded to the
+nearest quarter without a divider, ties away from zero::
+
+    q = 0   if 4|a| <  b2        (|d| < 1/8)
+    q = 1   if 4|a| < 3 b2       (1/8 <= |d| < 3/8)
+    q = 2   otherwise            (|d| >= 3/8)
+
+d is negative (towards n-1) when a > 0. The rounded offset is mapped onto a
+pulse base and a phase, with the peak centre at base - phase/4, as listed in
+the following table.
+
+======  ===========  ========  =======
+a       q            base      phase
+======  ===========  ========  =======
+any     0            n         0
+> 0     1            n         1
+> 0     2            n         2
+< 0     1            n + 1     3
+< 0     2            n + 1     2
+======  ===========  ========  =======
+
+A pulse therefore never starts earlier than its detected sample allows.
+
+3.4 Coefficient unit
+--------------------
+
+The coefficient unit computes c = (1 - T/|x|) x for every sample above the
+threshold from the scale table, which is indexed by m::
+
+    idx  = m[n] >= 2^23 ? 255 : m[n][22:15]
+    frac = m[n] >= 2^23 ? 255 : m[n][14:7]
+    gk   = scale[idx][15:0]                      signed Q1.15
+    dk   = scale[idx][31:16]                     signed Q1.15, slope to idx+1
+    g    = sat16(gk + rna(dk * frac, 8))
+    ci   = sat16(rna(g * xi[n], 15))
+    cq   = sat16(rna(g * xq[n], 15))
+
+Software fills the table with g(m) = 1 - sqrt(T2 / m) at the segment starts
+and the differences to the next entry. The hardware applies whatever the
+table holds.
+
+3.5 Peak selector
+-----------------
+
+The selector holds at most one pending peak: its m (24 bits), c (32 bits),
+phase (2 bits) and base position in the window (4 bits, 0 to 8), 62 bits in
+all. Samples are taken in order, and for each sample n:
+
+1. If a peak is held and n = w + 8, where w is the sample that opened the
+   window, the held peak is released to the dispatcher and the selector is
+   empty.
+2. If n is a candidate and the selector is empty, it opens a window (w = n)
+   and holds the candidate.
+3. If n is a candidate and a peak is held, the candidate replaces it only if
+   its m is strictly greater. A tie keeps the held peak.
+
+A candidate that arrives in the release cycle opens the next window, so a
+window covers samples w to w + 7.
+
+3.6 Pulse dispatch
+------------------
+
+A released peak with base b goes to the lowest-numbered pulse generator that
+is free for it. A generator is free when it has had no job since reset, or
+when b - b_last >= 64, where b_last is the base of the last job that it took.
+Its current pulse then ends before the new one begins, so each generator
+holds at most one pending job beside the one it is emitting. A peak that
+finds no free generator passes uncancelled and increments the saturating
+16-bit DROP_COUNT register.
+
+Because a pulse occupies samples b - 32 to b + 31, two pulses overlap exactly
+when their bases are less than 64 samples apart. Rounded peak centres 64 or
+more samples apart always give bases 64 or more apart, so while no 64-sample
+window holds more than ``NUM_PULSE_GEN`` rounded peak positions, every peak is
+cancelled.
+
+3.7 Pulse generators
+--------------------
+
+Generator k owns pulse table k, which holds four phases of 64 complex taps at
+word address ``{phase, tap}``. For a job with base b, phase f and coefficient c
+taken by generator k, tap t (0 to 63) is added to sample s = b - 32 + t::
+
+    hi = pulse_k[64 f + t][11:0]                 signed Q1.11
+    hq = pulse_k[64 f + t][27:16]                signed Q1.11
+    pi = sat16(rna(ci * hi - cq * hq, 11))
+    pq = sat16(rna(ci * hq + cq * hi, 11))
+
+Tap 32 meets the base sample. A generator's output is zero in every cycle in
+which it has no tap in flight.
+
+3.8 Canceller
+-------------
+
+The canceller sums the pulses of all generators at full width and subtracts
+the sum from the delayed sample::
+
+    yi[s] = (valid[s] & !mute[s]) ? sat16(xi[s] - sum of pi over jobs covering s) : 0
+    yq[s] = (valid[s] & !mute[s]) ? sat16(xq[s] - sum of pq over jobs covering s) : 0
+
+An invalid or muted sample is zero from here on, so a table access while
+muted can never reach the output (section 5.3).
+
+3.9 Predistorter
+----------------
+
+The gain tables are indexed by the magnitude of the cancelled sample,
+min(255, floor(256 |y|)), computed exactly as an integer square root::
+
+    r      = (yi[s]^2 + yq[s]^2) >> 14           (0 to 2^17)
+    idx[s] = r >= 65536 ? 255 : isqrt(r)
+
+where isqrt(r) is the largest integer whose square does not exceed r. The
+index reads all three tables in the same cycle, so each tap's product belongs
+to one sample::
+
+    Gm[s] = gain_m[idx[s]]                       Gi = [15:0], Gq = [31:16], Q2.14
+    Pm[s] = Gm[s] * y[s]                         complex, full width (Q3.29)
+
+With DPD_BYPASS set on sample s, G0 = 1 (16384 + 0j) and G1 = G2 = 0 for that
+sample, in the same pipeline stages. The output sums the three taps at full
+width and rounds once::
+
+    acc[n]  = P0[n] + P1[n-1] + P2[n-2]           P of a sample before reset is 0
+    outi[n] = (valid[n] & !mute[n]) ? sat16(rna(Re acc[n], 14)) : 0
+    outq[n] = (valid[n] & !mute[n]) ? sat16(rna(Im acc[n], 14)) : 0
+
+3.10 Output stage
+-----------------
+
+The output register drives ``m_axis_tdata = {outq, outi}`` and
+``m_axis_tvalid = valid[n]`` exactly 74 cycles after the input register held
+sample n. ``m_axis_tdata`` is zero in every cycle in which ``m_axis_tvalid``
+is low.
+
+4. Pipeline and latency
+=======================
+
+Stage k of sample n is cycle n + k. The following table gives the stages at
+which the units hand over, which the RTL keeps.
+
+========================================  =====  ==========================
+Step                                      Stage  Budget in cycles
+========================================  =====  ==========================
+Input register                            0
+Candidate with coefficient at selector    11     11
+Release from selector (window opened w)   w+20   9 (8-sample window + 1)
+First pulse tap at the canceller          w+26   6 (dispatch, RAM, multiply)
+Delayed sample and its taps at canceller  58     32 (half pulse)
+Cancelled sample y registered             61     3 (sum, subtract, saturate)
+Predistorter result                       73     12
+Output register                           74     1
+========================================  =====  ==========================
+
+Tap t of the pulse with base b leaves its generator in cycle b - 32 + t + 58,
+together with the delayed sample s = b - 32 + t. The delay line therefore
+holds the main path for about 58 cycles in the 128-sample delay RAM. The
+limit is 80 cycles. Every extra stage on the peak path adds one cycle to the
+delay line and to the total, so the 6 spare cycles are the only pipelining
+reserve.
+
+5. Control and table access
+===========================
+
+5.1 Control bits
+----------------
+
+MUTE, CFR_EN and DPD_BYPASS act on samples, not on pipeline stages. Each is
+sampled into the input register with the sample and travels with it, so a
+change applies exactly from one sample onwards. The reset state is MUTE = 1,
+CFR_EN = 0 and DPD_BYPASS = 1, so the block is quiet until software has
+loaded its tables.
+
+5.2 Table access
+----------------
+
+The scale, pulse and gain tables and the THRESHOLD register form the table
+set. They can be written and read only while CTRL.MUTE is 1:
+
+* A table-set write with MUTE at 0 is dropped and sets STATUS.TABLE_LOCKED.
+  A table-set read with MUTE at 0 returns 0. Both are acknowledged at once.
+* With MUTE at 1, a table-set access is held (no acknowledge) until every
+  sample that entered with MUTE at 0 has left the output register. The core
+  counts 75 cycles from the last such sample.
+
+Each table RAM is single-port. A table access takes its port for one cycle
+ahead of the data path's read. Because only muted samples are in flight
+then, and a muted sample is zero from the canceller onwards, the lost read
+never reaches the output. The RAM contents survive both resets.
+
+5.3 Delay RAM
+-------------
+
+The main path is delayed in the two-port fakeregfile_64x64, two samples a
+64-bit word. A pair is written every second cycle and a pair is read every
+second cycle, and the read and write addresses never meet in one cycle. The
+valid, mute and bypass bits travel beside it in flip-flops, and a sample read
+from the RAM is zeroed unless its valid bit is set, so no word from before a
+reset reaches the output.
+
+6. Clocks, resets and modes
+===========================
+
+6.1 Clocks
+----------
+
+The clocks are listed in the following table.
+
+===========  ===========  =========  ===================================
+Clock        Frequency    Period     Use
+===========  ===========  =========  ===================================
+clk_core     1.125 GHz    889 ps     data path, registers, table access
+clk_cfg      250 MHz      4.0 ns     register port bridge only
+===========  ===========  =========  ===================================
+
+The clocks are asynchronous. The only signals that cross between them are the
+register bridge's request and response bundles and the resets. RAM clocks
+are never gated.
+
+6.2 Resets
+----------
+
+Each domain has its own reset synchronizer, with asynchronous assertion and
+a two-stage synchronous release, built from the kit's asynchronous-reset
+flip-flops. All other control flip-flops take a synchronous reset from it.
+Data path flip-flops have no reset. In test mode the synchronizer is
+bypassed and the reset pin drives the domain directly.
+
+The effect of each reset is listed in the following table.
+
+=============================  ==============================================
+Reset                          Effect
+=============================  ==============================================
+rst_core_n alone               Data path, selector, generators, registers and
+                               the core side of the bridge return to reset.
+                               m_axis_tvalid is low during the reset and for
+                               74 cycles after it. A register transfer in
+                               flight is performed once after the reset ends,
+                               and BRIDGE_STATUS.CORE_RESET_SEEN is set.
+rst_cfg_n alone                The bridge returns to idle and cfg_ack stays
+                               low. The core finishes or drops a transfer in
+                               flight. The data path runs on.
+both                           Both of the above. The tables keep their
+                               contents.
+=============================  ==============================================
+
+6.3 Modes
+---------
+
+The block has two sign-off modes, func (test_mode 0, scan_en 0) and shift
+(test_mode 1, scan_en 1, both clocks at 10 ns). Every flip-flop except the
+reset synchronizers is a scan flip-flop, in 16 chains, 15 on clk_core and one
+on clk_cfg.
