@@ -15,6 +15,8 @@
     "rtl/pulse_canceller.sv",
     "rtl/delay_line.sv",
     "rtl/crest_factor_reducer.sv",
+    "rtl/complex_multiplier.sv",
+    "rtl/magnitude_index.sv",
     "rtl/predistorter.sv",
     "rtl/output_stage.sv",
     "rtl/cfg_bridge.sv",
@@ -23,27 +25,72 @@
   ],
   "inc": [],
   "clocks": [
-    {"port": "clk_core", "period_ns": 0.889, "target_ns": 0.889},
-    {"port": "clk_cfg", "period_ns": 4.0, "target_ns": 4.0}
+    {
+      "port": "clk_core",
+      "period_ns": 0.889,
+      "target_ns": 0.889
+    },
+    {
+      "port": "clk_cfg",
+      "period_ns": 4.0,
+      "target_ns": 4.0
+    }
   ],
-  "reset": {"port": "rst_core_n", "active": "low", "sync": false},
+  "reset": {
+    "port": "rst_core_n",
+    "active": "low",
+    "sync": false
+  },
   "more_resets": [
-    {"port": "rst_cfg_n", "active": "low", "sync": false}
+    {
+      "port": "rst_cfg_n",
+      "active": "low",
+      "sync": false
+    }
   ],
   "bench": {
     "top": "glarus_cfr_tb",
-    "files": ["tb/glarus_cfr_tb.sv"],
+    "files": [
+      "tb/glarus_cfr_tb.sv"
+    ],
     "inc": [],
-    "data": ["tests/cases"],
+    "data": [
+      "tests/cases"
+    ],
     "seconds": 40,
     "timescale": "1ns/1ps",
-    "plusargs": ["+test=workload"]
+    "plusargs": [
+      "+test=workload",
+      "+test=overload",
+      "+test=tables",
+      "+test=reset_core",
+      "+test=reset_cfg",
+      "+test=reset_both",
+      "+test=control",
+      "+test=fullscale",
+      "+test=windows",
+      "+test=gain_index"
+    ]
   },
   "spec": "doc/specification.rst",
   "model": "model/glarus_cfr_model.py",
-  "macros": ["fakeram7_256x32", "fakeregfile_64x64"],
+  "macros": [
+    "fakeram7_256x32",
+    "fakeregfile_64x64"
+  ],
   "platform": "asap7",
-  "flow": {"config": "flow/config.mk", "sdc": ["constraints/glarus_cfr_func.sdc"]},
-  "goal": {"figure": "setup_slack_ns", "claimed": null},
-  "lineage": {"kind": "own", "documents": []}
+  "flow": {
+    "config": "flow/config.mk",
+    "sdc": [
+      "constraints/glarus_cfr_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "setup_slack_ns",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
 }

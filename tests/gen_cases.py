@@ -1,0 +1,1336 @@
+#!/usr/bin/env python3
+# ---------------------------------------------------------------------------
+# gen_cases.py    Testbench stimulus and expected outputs
+# ---------------------------------------------------------------------------
+
+import argparse
+import math
+import os
+import random
+import sys
+
+ROOT = os.path.dirname(os.path.dirname(os.path.abspath(__file__)))
+sys.path.insert(0, os.path.join(ROOT, "model"))
+
+import glarus_cfr_model as model
+from glarus_cfr_model import (ADDR_BRIDGE_STATUS, ADDR_CTRL, ADDR_DROP_COUNT, ADDR_GAIN, ADDR_ID,
+                              ADDR_PULSE, ADDR_SCALE, ADDR_STATUS, ADDR_THRESHOLD, CTRL_CFR_EN,
+                              CTRL_DPD_BYPASS, CTRL_MUTE, CTRL_RESET, LATENCY, pack_sample,
+                              signed)
+
+# ---------------------------------------------------------------------------
+# File format
+# ---------------------------------------------------------------------------
+
+MAGIC = 0x47434652
+FORMAT = 1
+
+# stimulus word
+VALID = 1 << 32
+ELASTIC = 1 << 33
+CORE_ASSERT = 1 << 34
+CORE_RELEASE = 1 << 35
+CFG_ASSERT = 1 << 36
+CFG_RELEASE = 1 << 37
+MEASURE_START = 1 << 38
+MEASURE_END = 1 << 39
+CTRL_SHIFT = 40
+
+# expected word
+EXP_VALID = 1 << 32
+EXP_TOLERANT = 1 << 33
+
+# register program
+OP_END = 0
+OP_WRITE = 1
+OP_READ = 2
+OP_WAIT_SAMPLE = 3
+OP_RELEASE = 4
+OP_WAIT_CORE_RELEASE = 5
+OP_WAIT_CFG_RELEASE = 6
+OP_ACK_AFTER = 7
+OP_IDLE = 8
+
+F_ABORT = 1
+F_ABORT_OK = 2
+F_HELD = 4
+F_IN_RESET = 8
+
+# meta words
+META_FIGURES = 1
+
+# ---------------------------------------------------------------------------
+# Settings
+# ---------------------------------------------------------------------------
+
+THRESHOLD = 1 << 20             # |x| > 0.5
+GAP = 48                        # invalid samples around a CTRL write
+DRAIN = 100                     # quiet samples before a register check of the data path
+RESET_TOLERANCE = 4             # samples after a clk_core release that may still be dropped
+PRESET = 4                      # samples in reset at the start of every run
+RUN_CTRL = CTRL_CFR_EN          # unmuted, CFR on, predistorter on
+
+# ---------------------------------------------------------------------------
+# Signals
+# ---------------------------------------------------------------------------
+
+
+def gaussian(rng):
+    u1 = 1.0 - rng.random()
+    u2 = rng.random()
+    radius = math.sqrt(-2.0 * math.log(u1))
+    return radius * math.cos(2 * math.pi * u2), radius * math.sin(2 * math.pi * u2)
+
+
+def quantize(value):
+    return max(-32768, min(32767, int(round(value * 32768))))
+
+
+LOWPASS = [0.5 * (1 - math.cos(2 * math.pi * (k + 1) / 16)) *
+           (0.35 if k == 7 else math.sin(math.pi * 0.35 * (k - 7)) / (math.pi * (k - 7)))
+           for k in range(15)]
+
+
+def background(rng, count, rms=0.14, limit=0.46):
+    """Band-limited complex noise, clipped below the threshold."""
+    white = [gaussian(rng) for _ in range(count + len(LOWPASS))]
+    power = sum(h * h for h in LOWPASS)
+    gain = rms / math.sqrt(2 * power)
+    samples = []
+    for n in range(count):
+        re = sum(LOWPASS[k] * white[n + k][0] for k in range(len(LOWPASS))) * gain
+        im = sum(LOWPASS[k] * white[n + k][1] for k in range(len(LOWPASS))) * gain
+        magnitude = math.hypot(re, im)
+        if magnitude > limit:
+            re, im = re * limit / magnitude, im * limit / magnitude
+        samples.append((quantize(re), quantize(im)))
+    return samples
+
+
+def find_iq(m_target, angle=0.0):
+    """A sample whose squared magnitude m is exactly m_target, near the angle."""
+    radius = math.sqrt(256 * m_target + 128)
+    cos_a, sin_a = math.cos(angle), math.sin(angle)
+    swap = abs(sin_a) > abs(cos_a)
+    major = round(radius * (sin_a if swap else cos_a))
+    minor_sign = cos_a if swap else sin_a
+    for delta in range(0, 8192):
+        for first in (major + delta, major - delta):
+            if not -32768 <= first <= 32767:
+                continue
+            low = 256 * m_target - first * first
+            high = low + 255
+            if high < 0:
+                continue
+            second = math.isqrt(max(low, 0))
+            if second * second < low:
+                second += 1
+            if second * second > high:
+                continue
+            second = -second if minor_sign < 0 else second
+            if not -32768 <= second <= 32767:
+                second = -second
+                if not -32768 <= second <= 32767:
+                    continue
+            i, q = (second, first) if swap else (first, second)
+            assert model.magnitude_squared(i, q) == m_target
+            return i, q
+    raise ValueError(f"no sample with m = {m_target}")
+
+
+def scaled(sample, ratio):
+    return (max(-32768, min(32767, int(round(sample[0] * ratio)))),
+            max(-32768, min(32767, int(round(sample[1] * ratio)))))
+
+
+def magnitude(sample):
+    return math.hypot(sample[0], sample[1]) / 32768
+
+
+# ---------------------------------------------------------------------------
+# Tables
+# ---------------------------------------------------------------------------
+
+
+def q11(value):
+    return max(-2048, min(2047, int(round(value * 2048))))
+
+
+def q14(value):
+    return max(-32768, min(32767, int(round(value * 16384))))
+
+
+def pulse_word(hi, hq):
+    return ((hq & 0xFFF) << 16) | (hi & 0xFFF)
+
+
+def gain_word(gi, gq):
+    return ((gq & 0xFFFF) << 16) | (gi & 0xFFFF)
+
+
+def pulse_table(generator):
+    """Hann-windowed sinc, one quarter-sample phase per 64 words. Each
+    generator's carrier offset and height differ slightly, so a job taken by
+    the wrong generator is seen at the output."""
+    height = 2047 / 2048 - 0.015 * generator
+    offset = 0.012 + 0.008 * generator
+    words = []
+    for phase in range(4):
+        for tap in range(64):
+            t = tap - 32 + phase / 4
+            window = 0.5 * (1 + math.cos(math.pi * t / 33)) if abs(t) < 33 else 0.0
+            core = 1.0 if t == 0 else math.sin(math.pi * 0.45 * t) / (math.pi * 0.45 * t)
+            value = height * core * window
+            words.append(pulse_word(q11(value * math.cos(2 * math.pi * offset * t)),
+                                    q11(value * math.sin(2 * math.pi * offset * t))))
+    return words
+
+
+def scale_table(threshold):
+    """g(m) = 1 - sqrt(T2 / m) at each segment start, with the slope to the next."""
+    def g(m):
+        if m <= threshold:
+            return 0
+        return min(32767, int(round((1 - math.sqrt(threshold / m)) * 32768)))
+    starts = [g(index << 15) for index in range(257)]
+    return [(starts[index] & 0xFFFF) | (((starts[index + 1] - starts[index]) & 0xFFFF) << 16)
+            for index in range(256)]
+
+
+def unique_words(words):
+    seen = set()
+    result = []
+    for word in words:
+        while word in seen:
+            word = (word + 0x10000) & 0xFFFFFFFF
+        seen.add(word)
+        result.append(word)
+    return result
+
+
+def gain_tables(compressed=False):
+    """Memory polynomial gains, index r = |y| in 1/256 of full scale."""
+    tables = [[], [], []]
+    for index in range(256):
+        r = index / 256
+        if compressed:
+            g0 = complex(0.30 + 0.45 * r, 0.05 + 0.25 * r)
+            g1 = complex(-0.12 - 0.09 * r, 0.04 + 0.07 * r)
+            g2 = complex(0.05 + 0.08 * r, -0.06 - 0.05 * r)
+        else:
+            g0 = (1 + 0.04 * r + 0.12 * r * r) * complex(math.cos(0.02 + 0.15 * r * r),
+                                                         math.sin(0.02 + 0.15 * r * r))
+            g1 = complex(-0.06 - 0.05 * r, 0.02 + 0.04 * r)
+            g2 = complex(0.015 + 0.05 * r, -0.01 - 0.04 * r)
+        for tap, gain in enumerate((g0, g1, g2)):
+            tables[tap].append(gain_word(q14(gain.real), q14(gain.imag)))
+    return [unique_words(t) for t in tables]
+
+
+# ---------------------------------------------------------------------------
+# Run builder
+# ---------------------------------------------------------------------------
+
+
+class Run:
+    def __init__(self, name, num_pulse_gen, seed, summary):
+        self.name = name
+        self.num_pulse_gen = num_pulse_gen
+        self.seed = seed
+        self.summary = summary
+        self.rng = random.Random(seed)
+        self.tables = model.Tables(num_pulse_gen)
+        self.regs = model.Registers(self.tables)
+        self.entries = []
+        self.ops = []
+        self.segments = []
+        self.ctrl = CTRL_RESET
+        self.exp_override = {}
+        self.model_invalid = set()
+        self.pending_flags = 0
+        self.tolerant_left = 0
+        self.in_core_reset = True
+        self.holding = None
+        self.tables_dirty = False
+        self.core_releases = 0
+        self.cfg_releases = 0
+        self.drops_accounted = {}
+        self.meta_flags = 0
+        self.last_elastic = -1000
+        self.last_active = -1000
+        self.final = None
+
+        # both resets are asserted from time zero
+        self.append([None] * PRESET)
+        self.pending_flags |= CORE_RELEASE | CFG_RELEASE
+        self.core_releases = 1
+        self.cfg_releases = 1
+        self.in_core_reset = False
+        self.new_segment()
+        self.append([None] * 4)
+
+    # stream ----------------------------------------------------------------
+
+    def append(self, samples, flags=0):
+        first = len(self.entries)
+        for sample in samples:
+            word = 0
+            if sample is not None:
+                word |= VALID | pack_sample(*sample)
+                if not self.ctrl & CTRL_MUTE:
+                    if self.tables_dirty:
+                        raise AssertionError(f"{self.name}: unmuted sample before tables settle")
+                    self.last_active = len(self.entries)
+            if self.in_core_reset or self.tolerant_left:
+                self.model_invalid.add(len(self.entries))
+            if self.tolerant_left:
+                self.exp_override[len(self.entries)] = (0, 0, True)
+                self.tolerant_left -= 1
+            word |= self.pending_flags | flags | (self.ctrl << CTRL_SHIFT)
+            self.pending_flags = 0
+            self.entries.append(word)
+        return first
+
+    def index(self):
+        return len(self.entries)
+
+    def new_segment(self):
+        self.segments.append([len(self.entries), None])
+
+    def elastic(self):
+        """An invalid sample that the bench repeats until the next release."""
+        if self.index() - self.last_active < DRAIN:
+            self.append([None] * (DRAIN - (self.index() - self.last_active)))
+        self.new_segment()
+        self.holding = self.append([None], ELASTIC)
+        self.last_elastic = self.holding
+
+    def release(self):
+        self.op(OP_RELEASE)
+        self.segments[-1][1] = self.tables.copy()
+        self.holding = None
+        self.tables_dirty = False
+
+    def hold_point(self):
+        """Run register checks on a drained data path."""
+        self.elastic()
+
+    # register program ------------------------------------------------------
+
+    def op(self, code, flags=0, address=0, data=0, aux=0):
+        self.ops.append((code, flags, address, data & 0xFFFFFFFF, aux))
+
+    def wait_sample(self, index):
+        if self.holding is not None and index > self.holding:
+            raise AssertionError(f"{self.name}: wait for sample {index} behind a hold")
+        self.op(OP_WAIT_SAMPLE, aux=index)
+
+    def write(self, address, data, flags=0, deadline=0, apply=True):
+        if address == ADDR_DROP_COUNT:
+            self.account_drops()
+        if self.regs.table_slot(address) is not None and self.regs.ctrl & CTRL_MUTE:
+            if self.holding is None:
+                self.tables_dirty = True
+        self.op(OP_WRITE, flags, address, data, deadline)
+        if apply:
+            self.regs.write(address, data)
+
+    def read(self, address, flags=0, expect=None, mask=0xFFFFFFFF):
+        if address == ADDR_DROP_COUNT:
+            self.account_drops()
+        if expect is None:
+            expect = self.regs.read(address)
+        self.op(OP_READ, flags, address, expect & mask, mask)
+
+    def set_ctrl(self, value, gap=GAP):
+        """Change CTRL inside a run of invalid samples."""
+        start = self.append([None] * gap)
+        self.wait_sample(start + 1)
+        self.write(ADDR_CTRL, value, deadline=start + gap)
+        self.ctrl = value
+        for n in range(start, start + gap):
+            self.entries[n] = (self.entries[n] & ~(0xF << CTRL_SHIFT)) | (value << CTRL_SHIFT)
+
+    # loads -----------------------------------------------------------------
+
+    def load(self, address, words, indices=None):
+        for index in (range(len(words)) if indices is None else sorted(indices)):
+            self.write(address + index, words[index])
+
+    # resets ----------------------------------------------------------------
+
+    def close_epoch(self):
+        k = self.index()
+        if k - self.last_elastic < LATENCY + 8:
+            raise AssertionError(f"{self.name}: reset too close to a hold")
+        self.account_drops(upto=k)
+        for n in range(max(0, k - LATENCY), k):
+            self.exp_override[n] = (0, 0, False)
+
+    def core_reset(self, length, samples, cfg=False, cfg_release_delay=0, apply_after=None):
+        """clk_core reset (and clk_cfg reset with cfg) from the next sample on,
+        released after length samples."""
+        self.close_epoch()
+        self.pending_flags |= CORE_ASSERT | (CFG_ASSERT if cfg else 0)
+        self.in_core_reset = True
+        self.regs.reset_core()
+        self.regs.core_reset_seen()
+        if cfg:
+            self.regs.reset_cfg()
+        self.ctrl = CTRL_RESET
+        self.append(samples[:length])
+        self.segments.append([self.index(), self.tables.copy()])
+        self.pending_flags |= CORE_RELEASE
+        if cfg and cfg_release_delay == 0:
+            self.pending_flags |= CFG_RELEASE
+        self.core_releases += 1
+        self.in_core_reset = False
+        self.tolerant_left = RESET_TOLERANCE
+        if cfg and cfg_release_delay:
+            self.append(samples[length:length + cfg_release_delay])
+            self.pending_flags |= CFG_RELEASE
+            length += cfg_release_delay
+        if cfg:
+            self.cfg_releases += 1
+        if apply_after:
+            apply_after()
+        self.append(samples[length:])
+
+    def cfg_reset(self, length, samples):
+        self.pending_flags |= CFG_ASSERT
+        self.regs.reset_cfg()
+        self.append(samples[:length])
+        self.pending_flags |= CFG_RELEASE
+        self.cfg_releases += 1
+        self.append(samples[length:])
+
+    # model -----------------------------------------------------------------
+
+    def model_sample(self, n):
+        word = self.entries[n]
+        valid = bool(word & VALID) and n not in self.model_invalid
+        ctrl = (word >> CTRL_SHIFT) & 7
+        return (valid, word & 0xFFFFFFFF, ctrl & CTRL_MUTE, ctrl & CTRL_CFR_EN, ctrl & CTRL_DPD_BYPASS)
+
+    def segment_bounds(self):
+        bounds = []
+        for k, (start, tables) in enumerate(self.segments):
+            end = self.segments[k + 1][0] if k + 1 < len(self.segments) else len(self.entries)
+            bounds.append((start, end, tables if tables is not None else self.tables))
+        return bounds
+
+    def simulate_segment(self, start, end, tables, trace=False):
+        samples = [self.model_sample(n) for n in range(start, end)]
+        return model.simulate(samples, tables, trace)
+
+    def account_drops(self, upto=None):
+        upto = self.index() if upto is None else upto
+        for start, end, tables in self.segment_bounds():
+            if start >= upto:
+                continue
+            end = min(end, upto)
+            result = self.simulate_segment(start, end, tables)
+            count = sum(1 for p in result.peaks if p["generator"] is None and p["release"] < end - start)
+            new = count - self.drops_accounted.get(start, 0)
+            if new:
+                self.regs.add_drops(new)
+            self.drops_accounted[start] = count
+
+    def drop_check(self):
+        self.wait_sample(self.index() - 1)
+        self.read(ADDR_DROP_COUNT)
+
+    def finish(self):
+        self.append([None] * (LATENCY + 8))
+        self.wait_sample(self.index() - 1)
+        self.op(OP_END)
+        expected = [(0, 0)] * len(self.entries)
+        results = []
+        for start, end, tables in self.segment_bounds():
+            result = self.simulate_segment(start, end, tables)
+            results.append((start, end, tables, result))
+            expected[start:end] = result.output
+        assert len(expected) == len(self.entries)
+        exp_words = []
+        for n, (valid, data) in enumerate(expected):
+            if n in self.exp_override:
+                valid, data, tolerant = self.exp_override[n]
+            else:
+                tolerant = False
+                if n in self.model_invalid:
+                    valid, data = 0, 0
+            exp_words.append((EXP_VALID if valid else 0) | (EXP_TOLERANT if tolerant else 0) | data)
+        self.final = (exp_words, results)
+        self.check_program()
+        return self
+
+    def check_program(self):
+        holds = [n for n, w in enumerate(self.entries) if w & ELASTIC]
+        released = 0
+        for code, flags, address, data, aux in self.ops:
+            if code == OP_RELEASE:
+                released += 1
+            if code == OP_WAIT_SAMPLE:
+                blocking = [h for h in holds if h < aux]
+                if len(blocking) > released:
+                    raise AssertionError(f"{self.name}: program waits for sample {aux} behind a hold")
+        if released != len(holds):
+            raise AssertionError(f"{self.name}: {len(holds)} holds, {released} releases")
+
+    # statistics --------------------------------------------------------------
+
+    def peaks(self):
+        found = []
+        for start, end, tables, result in self.final[1]:
+            for p in result.peaks:
+                found.append(dict(p, n=p["n"] + start, base=p["base"] + start))
+        return found
+
+    # output ------------------------------------------------------------------
+
+    def write_files(self, directory):
+        exp_words, _ = self.final
+        header = (f"// Generated by tests/gen_cases.py for run {self.name} "
+                  f"(NUM_PULSE_GEN {self.num_pulse_gen}, seed {self.seed}). Do not edit.\n"
+                  f"// {self.summary}\n")
+        transfers = sum(1 for o in self.ops if o[0] in (OP_WRITE, OP_READ))
+        meta = [MAGIC, FORMAT, self.num_pulse_gen, len(self.entries), len(self.ops), self.meta_flags,
+                transfers, self.core_releases, self.cfg_releases]
+        with open(os.path.join(directory, f"{self.name}.meta.hex"), "w") as f:
+            f.write(header)
+            f.write("// magic, format, NUM_PULSE_GEN, samples, operations, flags, transfers,"
+                    " clk_core releases, clk_cfg releases\n")
+            for word in meta:
+                f.write(f"{word:08x}\n")
+        with open(os.path.join(directory, f"{self.name}.in.hex"), "w") as f:
+            f.write(header)
+            f.write("// [43:40] CTRL, [39:33] flags, [32] tvalid, [31:0] tdata\n")
+            for word in self.entries:
+                f.write(f"{word:011x}\n")
+        with open(os.path.join(directory, f"{self.name}.exp.hex"), "w") as f:
+            f.write(header)
+            f.write("// [33] tvalid may lag a reset, [32] tvalid, [31:0] tdata, 74 cycles after the input\n")
+            for word in exp_words:
+                f.write(f"{word:09x}\n")
+        with open(os.path.join(directory, f"{self.name}.ops.hex"), "w") as f:
+            f.write(header)
+            f.write("// [95:88] operation, [87:80] flags, [79:64] address, [63:32] data, [31:0] argument\n")
+            for code, flags, address, data, aux in self.ops:
+                f.write(f"{code:02x}{flags:02x}{address:04x}{data:08x}{aux:08x}\n")
+
+
+# ---------------------------------------------------------------------------
+# Peak construction
+# ---------------------------------------------------------------------------
+
+
+def peak_triple(m_peak, u, v, angle):
+    """Samples n-1, n, n+1 with m exactly m_peak - u, m_peak, m_peak - v."""
+    return [find_iq(m_peak - u, angle - 0.15), find_iq(m_peak, angle), find_iq(m_peak - v, angle + 0.15)]
+
+
+def rounded_centre(m_peak, u, v):
+    a, b2, q = model.rounded_offset(m_peak - u, m_peak, m_peak - v)
+    base, phase = model.base_and_phase(0, a, q)
+    return base - phase / 4
+
+
+def place(samples, n, triple, threshold=THRESHOLD):
+    """Put a peak at n and taper n-2 and n+2 below the threshold."""
+    samples[n - 1:n + 2] = triple
+    for side, neighbour in ((n - 2, triple[0]), (n + 2, triple[2])):
+        if 0 <= side < len(samples):
+            limit = min(model.magnitude_squared(*neighbour), threshold) * 0.5
+            current = model.magnitude_squared(*samples[side])
+            if current > limit:
+                samples[side] = scaled(samples[side], math.sqrt(limit / current))
+
+
+def random_offset_peak(rng, low=0.55, high=0.98, centred=False):
+    """A peak with a random sub-sample offset and curvature, or a symmetric
+    one, which uses phase 0 only and keeps table loads short."""
+    height = rng.uniform(low, high)
+    m_peak = int(height * height * (1 << 22))
+    spread = int(m_peak * rng.uniform(0.25, 0.8))
+    d = 0.0 if centred else rng.uniform(-0.5, 0.5)
+    u = max(1, int(spread * (1 + 2 * d) / 2))
+    v = max(0, int(spread * (1 - 2 * d) / 2))
+    return m_peak, u, v
+
+
+def capacity_traffic(rng, count, num_pulse_gen, start_gap=40, end_gap=40, low=0.55, high=0.98):
+    """Background with peaks as dense as the generators allow: every
+    num_pulse_gen-th rounded peak centre is exactly 64 or more samples on."""
+    samples = background(rng, count)
+    centres = []
+    n = start_gap
+    while True:
+        m_peak, u, v = random_offset_peak(rng, low, high)
+        centre = rounded_centre(m_peak, u, v)
+        if len(centres) >= num_pulse_gen:
+            n = max(n, math.ceil(centres[-num_pulse_gen] + 64 - centre))
+        if n >= count - end_gap:
+            break
+        place(samples, n, peak_triple(m_peak, u, v, rng.uniform(-math.pi, math.pi)))
+        centres.append(n + centre)
+        n += rng.choice((12, 12, 13, 14))
+    return samples, centres
+
+
+def sparse_traffic(rng, count, spacing, start_gap=20, end_gap=20, centred=True):
+    samples = background(rng, count)
+    n = start_gap
+    positions = []
+    while n < count - end_gap:
+        m_peak, u, v = random_offset_peak(rng, centred=centred)
+        place(samples, n, peak_triple(m_peak, u, v, rng.uniform(-math.pi, math.pi)))
+        positions.append(n)
+        n += spacing + rng.randrange(4)
+    return samples, positions
+
+
+# ---------------------------------------------------------------------------
+# Table loads for what a run uses
+# ---------------------------------------------------------------------------
+
+
+def used_entries(run):
+    """Scale, pulse and gain words that the run's unmuted samples read."""
+    scale = set()
+    pulse = set()
+    gain = [set(), set(), set()]
+    for start, end, tables in run.segment_bounds():
+        result = run.simulate_segment(start, end, run.tables, trace=True)
+        for c in result.candidates.values():
+            scale.add(c["index"])
+        for job in result.jobs:
+            pulse.add((job["generator"], job["phase"]))
+        for s in range(end - start):
+            if result.valid[s] and not result.mute[s] and not result.bypass[s]:
+                for tap in range(3):
+                    gain[tap].add(result.index[s])
+    return scale, pulse, gain
+
+
+def load_used(run, scale_words, pulse_words, gain_words, plan):
+    """plan is the stream that will follow, built on a scratch run."""
+    scale, pulse, gain = used_entries(plan)
+    run.load(ADDR_SCALE, scale_words, scale)
+    for generator, phase in sorted(pulse):
+        run.load(ADDR_PULSE + 0x100 * generator, pulse_words[generator], range(64 * phase, 64 * phase + 64))
+    for tap in range(3):
+        run.load(ADDR_GAIN[tap], gain_words[tap], gain[tap])
+
+
+# ---------------------------------------------------------------------------
+# Runs
+# ---------------------------------------------------------------------------
+
+class Context:
+    def __init__(self, num_pulse_gen):
+        self.num_pulse_gen = num_pulse_gen
+        self.pulse = [pulse_table(k) for k in range(num_pulse_gen)]
+        self.scale = scale_table(THRESHOLD)
+        self.gain = gain_tables()
+
+
+def standard_tables(run, ctx):
+    run.tables.threshold = THRESHOLD
+    run.tables.scale = list(ctx.scale)
+    run.tables.gain = [list(t) for t in ctx.gain]
+    run.tables.pulse = [list(t) for t in ctx.pulse]
+
+
+def two_pass(build, name, ctx, seed, summary):
+    """Build once on a scratch run with every table in place to find the
+    entries the stream reads, then again loading only those."""
+    plan = Run(name, ctx.num_pulse_gen, seed, summary)
+    standard_tables(plan, ctx)
+    build(plan, ctx, None)
+    plan.finish()
+    run = Run(name, ctx.num_pulse_gen, seed, summary)
+    build(run, ctx, plan)
+    return run.finish()
+
+
+def initial_load(run, ctx, plan, threshold=THRESHOLD):
+    run.write(ADDR_THRESHOLD, threshold)
+    if plan is None:
+        standard_tables(run, ctx)
+    else:
+        load_used(run, ctx.scale, ctx.pulse, ctx.gain, plan)
+
+
+def build_workload(run, ctx, plan):
+    run.meta_flags |= META_FIGURES
+    traffic, centres = capacity_traffic(run.rng, 3000, ctx.num_pulse_gen)
+    run.hold_point()
+    initial_load(run, ctx, plan)
+    run.release()
+    run.set_ctrl(RUN_CTRL)
+    first = run.append(traffic)
+    run.entries[first] |= MEASURE_START
+    run.entries[run.index() - 1] |= MEASURE_END
+    run.append([None] * DRAIN)
+    run.drop_check()
+    run.read(ADDR_STATUS)
+
+
+def build_overload(run, ctx, plan):
+    n_gen = ctx.num_pulse_gen
+    segments = []
+    for extra in (1, 2, 3, 1, 2, 3):
+        samples = background(run.rng, 160, rms=0.1)
+        n = 24
+        for k in range(n_gen + extra):
+            m_peak, u, v = random_offset_peak(run.rng, centred=k % 2 == 0)
+            place(samples, n, peak_triple(m_peak, u, v, run.rng.uniform(-3, 3)))
+            n += 9 + run.rng.randrange(3)
+        segments.append(samples)
+    run.hold_point()
+    initial_load(run, ctx, plan)
+    run.release()
+    run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
+    for samples in segments[:3]:
+        run.append(samples)
+    run.append([None] * DRAIN)
+    run.drop_check()
+    run.write(ADDR_DROP_COUNT, 0x5A5A)
+    run.read(ADDR_DROP_COUNT)
+    for samples in segments[3:]:
+        run.append(samples)
+    run.append([None] * DRAIN)
+    run.drop_check()
+    run.write(ADDR_DROP_COUNT, 0)
+    run.read(ADDR_DROP_COUNT)
+
+
+def window_groups(rng, n_gen):
+    """Short sample groups, each for one selector or dispatch case."""
+    groups = []
+    m_hi = int(0.8 * 0.8 * (1 << 22))
+    quiet = 90
+
+    def group(length=quiet):
+        return background(rng, length, rms=0.06, limit=0.3)
+
+    # DR-1: d near -1/2 and +1/2 at window position 0
+    g = group()
+    place(g, 20, peak_triple(m_hi, 1, 400000, 0.3))
+    place(g, 24, peak_triple(m_hi - 500000, 20000, 30000, 1.0))
+    groups.append(("d -1/2 at position 0", g))
+    g = group()
+    place(g, 20, peak_triple(m_hi, 300000, 0, -2.0))
+    groups.append(("d +1/2 at position 0, plateau", g))
+
+    # DR-1: d near -1/2 and +1/2 at window position 7
+    g = group()
+    place(g, 20, peak_triple(m_hi - 400000, 90000, 80000, 2.0))
+    place(g, 27, peak_triple(m_hi, 1, 500000, 0.7))
+    groups.append(("d -1/2 at position 7", g))
+    g = group()
+    place(g, 20, peak_triple(m_hi - 400000, 90000, 80000, -1.0))
+    place(g, 27, peak_triple(m_hi, 250000, 0, 2.5))
+    groups.append(("d +1/2 at position 7, base at 8", g))
+
+    # candidate in the release cycle opens the next window
+    g = group()
+    place(g, 20, peak_triple(m_hi - 300000, 60000, 60000, 0.1))
+    place(g, 28, peak_triple(m_hi, 50000, 70000, 1.1))
+    place(g, 36, peak_triple(m_hi - 100000, 70000, 50000, 2.1))
+    groups.append(("candidates at w, w+8 and w+16", g))
+
+    # selector tie and strictly greater
+    g = group()
+    place(g, 20, peak_triple(m_hi, 60000, 90000, 0.4))
+    place(g, 24, peak_triple(m_hi, 90000, 60000, -2.4))
+    groups.append(("tie keeps the held peak", g))
+    g = group()
+    place(g, 20, peak_triple(m_hi, 60000, 90000, 0.4))
+    place(g, 24, peak_triple(m_hi + 1, 90000, 60000, -2.4))
+    groups.append(("greater by one replaces", g))
+    g = group()
+    place(g, 20, peak_triple(m_hi, 60000, 90000, 0.4))
+    place(g, 25, peak_triple(m_hi - 1, 90000, 60000, -2.4))
+    groups.append(("smaller by one is ignored", g))
+
+    # plateaus and the strict threshold
+    g = group()
+    place(g, 20, peak_triple(m_hi, 80000, 0, 1.5))
+    g[22] = find_iq(m_hi, 1.7)
+    g[23] = find_iq(m_hi - 200000, 1.9)
+    place(g, 40, peak_triple(THRESHOLD, 50000, 60000, -1.5))
+    place(g, 60, peak_triple(THRESHOLD + 1, 50000, 60000, -0.5))
+    groups.append(("three-sample plateau, m equal to T2 and T2 + 1", g))
+
+    # DR-2: each side of |d| = 1/8 and 3/8, both signs, and exact ties
+    g = group(40 + 20 * 14 + 40)
+    n = 40
+    t = 20000
+    cases = [(3 * t + 2, 5 * t + 3), (3 * t, 5 * t), (3 * t + 1, 5 * t + 2),
+             (7 * t - 1, t), (7 * t, t), (7 * t + 1, t)]
+    cases = [(u, v) for (v, u) in cases] + [(u, v) for (u, v) in cases]
+    cases += [(t, t), (1, 7 * t + 7)]
+    for k, (u, v) in enumerate(cases):
+        place(g, n, peak_triple(m_hi, u, v, 0.5 * k))
+        n += 20
+    groups.append(("rounding either side of 1/8 and 3/8", g))
+
+    # a full set of generators, then a fifth peak whose base is 64 or 63 samples on
+    spacing = 64 // n_gen
+    flat = (120000, 120000)
+    for first, fifth, label in (((200000, 200000), flat, "bases 64 apart, d = 0"),
+                                ((200000, 100000), flat, "bases 63 apart, first d = +1/4"),
+                                ((200000, 0), (200000, 0), "bases 64 apart, both d = +1/2")):
+        g = group(220)
+        n = 30
+        place(g, n, peak_triple(m_hi, first[0], first[1], 0.2))
+        for k in range(1, n_gen):
+            place(g, n + spacing * k, peak_triple(m_hi - 1000 * k, flat[0], flat[1], 0.2 + k))
+        place(g, n + 64, peak_triple(m_hi, fifth[0], fifth[1], -1.0))
+        place(g, n + 64 + spacing, peak_triple(m_hi - 5000, flat[0], flat[1], 1.3))
+        place(g, n + 64 + 2 * spacing + 1, peak_triple(m_hi - 6000, flat[0], flat[1], 2.3))
+        groups.append((label, g))
+    return groups
+
+
+def build_windows(run, ctx, plan):
+    groups = window_groups(run.rng, ctx.num_pulse_gen)
+    run.hold_point()
+    initial_load(run, ctx, plan)
+    run.release()
+    run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
+    for label, samples in groups:
+        run.append(samples)
+    run.append([None] * DRAIN)
+    run.drop_check()
+
+
+def build_gain_index(run, ctx, plan):
+    boundaries = [1, 2, 3, 15, 16, 64, 100, 127, 128, 200, 254, 255]
+    samples = []
+    for k in boundaries:
+        target = 16384 * k * k
+        below = None
+        for total in range(target - 1, target - 4096, -1):
+            for yi in range(math.isqrt(total), 0, -1):
+                yq = math.isqrt(total - yi * yi)
+                if yq * yq == total - yi * yi and yq > 0 and yi < 32768:
+                    below = (yi, yq)
+                    break
+                if yi * yi < total // 2:
+                    break
+            if below:
+                break
+        assert below and model.gain_index(*below) == k - 1
+        rows = [below, (128 * k if k < 256 else 32767, 0), (-below[1], below[0]), (0, -128 * k),
+                (128 * k - 1, 0), (-(128 * k - 1), 1)]
+        for yi, yq in rows:
+            yi = max(-32768, min(32767, yi))
+            samples += [(yi, yq), (0, 0), (0, 0)]
+    samples += [(-32768, -32768), (0, 0), (0, 0), (32767, 32767), (0, 0), (0, 0),
+                (32640, 0), (0, 0), (0, 0), (32639, 0), (0, 0), (0, 0)]
+    # consecutive samples mix the three taps
+    samples += [(128 * k, 64 * k - 1) for k in range(1, 200, 7)]
+    compressed = gain_tables(compressed=True)
+    run.hold_point()
+    if plan is None:
+        run.tables.gain = [list(t) for t in compressed]
+    else:
+        _, _, gain = used_entries(plan)
+        for tap in range(3):
+            run.load(ADDR_GAIN[tap], compressed[tap], gain[tap])
+    run.release()
+    run.set_ctrl(0)
+    run.append(samples)
+    run.append([None] * 10)
+    run.set_ctrl(CTRL_DPD_BYPASS)
+    run.append(samples[:24])
+
+
+def build_control(run, ctx, plan):
+    rng = run.rng
+    settings = [RUN_CTRL, 0, RUN_CTRL, RUN_CTRL | CTRL_DPD_BYPASS, RUN_CTRL, CTRL_MUTE | CTRL_CFR_EN,
+                RUN_CTRL, CTRL_MUTE | CTRL_CFR_EN | CTRL_DPD_BYPASS, CTRL_DPD_BYPASS, RUN_CTRL]
+    pieces = []
+    for k, setting in enumerate(settings):
+        samples, _ = sparse_traffic(rng, 220, 15, start_gap=2, end_gap=3)
+        if k == 6:
+            # unmuted traffic right after a muted stretch full of peaks starts without peaks
+            samples[:70] = background(rng, 70)
+        pieces.append(samples)
+    run.hold_point()
+    initial_load(run, ctx, plan)
+    run.release()
+    for setting, samples in zip(settings, pieces):
+        run.set_ctrl(setting)
+        run.append(samples)
+    run.append([None] * DRAIN)
+    run.drop_check()
+
+
+def fullscale_tables(n_gen):
+    scale = [0] * 256
+    for index in range(256):
+        scale[index] = (4096 + 64 * index) & 0xFFFF
+    scale[255] = 0x7FFF | (0x7FFF << 16)
+    scale[254] = 0x8000 | (0x8000 << 16)
+    scale[250] = 0x8000
+    scale[249] = 0x7FFF
+    scale[40] = 16384
+    scale[41] = 1000 | ((-77 & 0xFFFF) << 16)
+    scale[42] = 1000 | (77 << 16)
+    pattern = [(2047, -2048), (-2048, 2047), (1024, -1024), (-1024, 1024), (1, -1), (-1, 1), (0, 0),
+               (2047, 2047), (-2048, -2048), (1024, 0), (0, 1024)]
+    pulse = []
+    for generator in range(n_gen):
+        words = []
+        for word in range(256):
+            hi, hq = pattern[(word + 3 * generator) % len(pattern)]
+            words.append(pulse_word(hi, hq))
+        pulse.append(words)
+    gains = [[0] * 256 for _ in range(3)]
+    rng = random.Random(7)
+    for index in range(256):
+        gains[0][index] = gain_word(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+        gains[1][index] = gain_word(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+        gains[2][index] = gain_word(rng.randrange(-32768, 32768), rng.randrange(-32768, 32768))
+    for index in range(4):
+        gains[0][index] = gain_word(8192, 0)
+        gains[1][index] = gain_word(8192, 8192)
+        gains[2][index] = gain_word(-8192, 0)
+    gains[0][255] = gain_word(32767, -32768)
+    gains[1][255] = gain_word(-32768, 32767)
+    gains[2][255] = gain_word(32767, 32767)
+    return scale, pulse, [unique_words(t) for t in gains]
+
+
+FULLSCALE_THRESHOLD = 1 << 18
+
+
+def fullscale_pieces(rng):
+    pieces = []
+
+    # isolated full-scale peaks on the saturating scale entries
+    g = background(rng, 400, rms=0.05, limit=0.2)
+    corners = [(-32768, -32768), (32767, 32767), (-32768, -32000), (32767, -32768), (-32768, 32767),
+               (32767, 32400), (-32000, -32768), (-32768, -32600), (-31900, -32768)]
+    n = 20
+    for peak in corners:
+        g[n] = peak
+        g[n - 1] = scaled(peak, 0.7)
+        g[n + 1] = scaled(peak, 0.8)
+        n += 24
+    # coefficient ties: g = 1/2 on entry 40 with odd samples, slope ties on entries 41 and 42
+    for index, frac in ((40, 3), (40, 77), (41, 128), (42, 128), (41, 64), (42, 192)):
+        m_peak = (index << 15) | (frac << 7) | 5
+        for sign in (1, -1):
+            i, q = find_iq(m_peak, 0.3 if sign > 0 else 3.5)
+            if i % 2 == 0:
+                i, q = find_iq(m_peak + 1, 0.3 if sign > 0 else 3.5)
+            place(g, n, [scaled((i, q), 0.5), (i, q), scaled((i, q), 0.45)],
+                  threshold=FULLSCALE_THRESHOLD)
+            n += 24
+    pieces.append((RUN_CTRL | CTRL_DPD_BYPASS, g[:n + 10]))
+
+    # overlapping pulses on full-scale samples, canceller saturation
+    g = []
+    for k in range(300):
+        if k % 9 == 4:
+            g.append((-32768 if k % 2 else 32767, 32767 if k % 4 < 2 else -32768))
+        else:
+            g.append((32767 if k % 3 else -32768, -32768 if k % 5 else 32767))
+    pieces.append((RUN_CTRL | CTRL_DPD_BYPASS, g))
+
+    # predistorter saturation and output ties
+    g = [(rng.choice((-32768, 32767)) - rng.randrange(2000), rng.choice((-32768, 32767)) - rng.randrange(2000))
+         for _ in range(64)]
+    g += [(rng.randrange(-9, 10), rng.randrange(-9, 10)) for _ in range(100)]
+    g += [(-32768, -32768), (32767, 32767), (32767, -32768), (-32768, 32767)] * 4
+    pieces.append((0, g))
+    pieces.append((CTRL_CFR_EN, g[:150]))
+    return pieces
+
+
+def build_fullscale(run, ctx, plan):
+    scale, pulse, gains = fullscale_tables(ctx.num_pulse_gen)
+    pieces = fullscale_pieces(run.rng)
+    run.hold_point()
+    run.write(ADDR_THRESHOLD, FULLSCALE_THRESHOLD)
+    if plan is None:
+        run.tables.scale = scale
+        run.tables.pulse = pulse
+        run.tables.gain = gains
+    else:
+        load_used(run, scale, pulse, gains, plan)
+    run.release()
+    for setting, samples in pieces:
+        run.set_ctrl(setting)
+        run.append(samples)
+    run.append([None] * DRAIN)
+    run.drop_check()
+
+
+def constant_magnitude(rng, count, level):
+    samples = []
+    for k in range(count):
+        angle = 0.37 * k + rng.uniform(-0.01, 0.01)
+        samples.append(find_iq(int(level * level * (1 << 22)), angle))
+    return samples
+
+
+def build_tables(run, ctx, plan):
+    rng = run.rng
+    n_gen = ctx.num_pulse_gen
+    level = 0.4
+    hold_index = model.gain_index(*find_iq(int(level * level * (1 << 22)), 0.0))
+    varied = background(rng, 240, rms=0.2, limit=0.9)
+    tail = constant_magnitude(rng, 100, level)
+    after = constant_magnitude(rng, 60, level)
+    muted = background(rng, 160)
+
+    run.hold_point()
+
+    # reset values
+    for address in (ADDR_CTRL, ADDR_STATUS, ADDR_THRESHOLD, ADDR_DROP_COUNT, ADDR_BRIDGE_STATUS):
+        run.read(address)
+    run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
+    run.read(ADDR_BRIDGE_STATUS)
+
+    # unlisted addresses and read-only registers
+    for address in (0x0005, 0x00FF, 0x0500, 0x0FFF, ADDR_PULSE + 0x100 * n_gen, 0x2000, 0x3FFE):
+        run.write(address, rng.getrandbits(32))
+        run.read(address)
+    run.write(ADDR_ID, 0)
+    run.read(ADDR_ID)
+    run.write(ADDR_THRESHOLD, 0xFFFFFFFF)
+    run.read(ADDR_THRESHOLD)
+    run.write(ADDR_DROP_COUNT, 0x1234)
+    run.read(ADDR_DROP_COUNT)
+
+    # every table window, with walking index bits
+    windows = [ADDR_SCALE] + list(ADDR_GAIN) + [ADDR_PULSE + 0x100 * k for k in range(n_gen)]
+    indices = [0, 1, 2, 4, 8, 16, 32, 64, 128, 255]
+    written = [(ADDR_GAIN[1], 5), (ADDR_GAIN[2], 7)]
+    for window, index in written:
+        run.write(window + index, rng.getrandbits(32))
+    for window in windows:
+        for index in indices + [rng.randrange(256)]:
+            if (window, index) in written:
+                continue
+            run.write(window + index, rng.getrandbits(32))
+            written.append((window, index))
+    run.write(ADDR_THRESHOLD, 0x00A5C3)
+    for window, index in written:
+        run.read(window + index)
+    run.read(ADDR_THRESHOLD)
+
+    # CTRL field widths and the locked table set
+    locked_address = ADDR_GAIN[1] + 5
+    run.write(ADDR_CTRL, 0xFFFFFFF8)
+    run.read(ADDR_CTRL)
+    run.write(locked_address, 0x13572468)
+    run.read(ADDR_STATUS)
+    run.read(ADDR_GAIN[0] + 1)
+    run.read(ADDR_THRESHOLD)
+    run.write(ADDR_STATUS, 0)
+    run.read(ADDR_STATUS)
+    run.write(ADDR_STATUS, 0xFFFFFFFF)
+    run.read(ADDR_STATUS)
+    run.write(ADDR_CTRL, 0xFFFFFFFF)
+    run.read(ADDR_CTRL)
+    run.write(ADDR_CTRL, CTRL_RESET)
+    run.read(locked_address)
+
+    # gains for the traffic below
+    plan_gain = None
+    if plan is not None:
+        _, _, plan_gain = used_entries(plan)
+    for tap in range(3):
+        entries = range(256) if plan_gain is None else plan_gain[tap]
+        for index in entries:
+            run.write(ADDR_GAIN[tap] + index, ctx.gain[tap][index])
+    run.release()
+
+    # locked accesses in mid-traffic
+    run.set_ctrl(0)
+    start = run.append(varied)
+    run.wait_sample(start + 10)
+    run.write(ADDR_GAIN[2] + 7, 0x0BADF00D)
+    run.read(ADDR_GAIN[0] + hold_index)
+    run.read(ADDR_STATUS)
+    run.write(ADDR_STATUS, 1)
+    run.read(ADDR_STATUS)
+    last = run.append(tail) + len(tail) - 1
+
+    # DR-8: a table write in the cycle after mute is set waits for the drain
+    new_word = gain_word(-12000, 9000)
+    run.set_ctrl(CTRL_MUTE)
+    run.write(ADDR_GAIN[0] + hold_index, new_word)
+    run.op(OP_ACK_AFTER, aux=last)
+    run.append(muted)
+    run.hold_point()
+    run.read(ADDR_GAIN[0] + hold_index)
+    run.read(ADDR_GAIN[2] + 7)
+    run.read(ADDR_STATUS)
+    run.release()
+
+    # the new word is used
+    run.set_ctrl(0)
+    run.append(after)
+
+
+def reset_traffic(rng, count, peaks=True, spacing=22):
+    if peaks:
+        return sparse_traffic(rng, count, spacing, start_gap=10, end_gap=4)[0]
+    return background(rng, count)
+
+
+def mid_pulse_traffic(rng, count):
+    """Traffic whose last peak has its tap 32 at the canceller in the cycle
+    after the last sample."""
+    samples = sparse_traffic(rng, count, 22, start_gap=10, end_gap=70)[0]
+    m_peak = int(0.7 * 0.7 * (1 << 22))
+    place(samples, count - 58, peak_triple(m_peak, 90000, 90000, rng.uniform(-3, 3)))
+    return samples
+
+
+def restart(run, rng, count=300, first_quiet=0, ctrl=RUN_CTRL):
+    """Check the registers after a reset, set THRESHOLD and CTRL, then traffic."""
+    run.hold_point()
+    for address in (ADDR_CTRL, ADDR_THRESHOLD, ADDR_DROP_COUNT, ADDR_STATUS, ADDR_BRIDGE_STATUS):
+        run.read(address)
+    run.write(ADDR_BRIDGE_STATUS, model.BRIDGE_CORE_RESET_SEEN)
+    run.read(ADDR_BRIDGE_STATUS)
+    run.write(ADDR_THRESHOLD, THRESHOLD)
+    run.read(ADDR_THRESHOLD)
+    run.release()
+    run.set_ctrl(ctrl)
+    if first_quiet:
+        run.append(reset_traffic(rng, first_quiet, peaks=False))
+    if count:
+        run.append(reset_traffic(rng, count))
+
+
+def build_reset_core(run, ctx, plan):
+    rng = run.rng
+    run.hold_point()
+    initial_load(run, ctx, plan)
+    run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
+    run.read(ADDR_BRIDGE_STATUS)
+    run.release()
+    run.set_ctrl(RUN_CTRL)
+    run.append(mid_pulse_traffic(rng, 300))
+
+    # in mid-pulse with a table-set write in flight, performed after the reset
+    run.wait_sample(run.index() - 1)
+    run.write(ADDR_THRESHOLD, 0x0ABCDE, flags=F_HELD, apply=False)
+    run.core_reset(24, reset_traffic(rng, 124, peaks=False),
+                   apply_after=lambda: run.regs.write(ADDR_THRESHOLD, 0x0ABCDE))
+
+    # DR-6: traffic without peaks first
+    restart(run, rng, 0, first_quiet=150)
+    run.append(mid_pulse_traffic(rng, 250))
+
+    # in mid-pulse, status answered in reset, another access held
+    run.wait_sample(run.index() + 1)
+    run.read(ADDR_BRIDGE_STATUS, flags=F_IN_RESET,
+             expect=model.BRIDGE_CORE_IN_RESET | model.BRIDGE_CORE_RESET_SEEN)
+    run.read(ADDR_CTRL, flags=F_HELD, expect=CTRL_RESET)
+    run.core_reset(64, reset_traffic(rng, 164, peaks=False))
+    restart(run, rng, 250)
+
+    # access in the first cycle after the reset ends
+    run.op(OP_WAIT_CORE_RELEASE, aux=run.core_releases + 1)
+    run.write(ADDR_THRESHOLD, 0x0FEDCB, apply=False)
+    run.core_reset(24, reset_traffic(rng, 124, peaks=False),
+                   apply_after=lambda: run.regs.write(ADDR_THRESHOLD, 0x0FEDCB))
+    run.read(ADDR_THRESHOLD)
+    run.read(ADDR_CTRL)
+    restart(run, rng, 250)
+    run.append([None] * DRAIN)
+    run.drop_check()
+
+
+def build_reset_cfg(run, ctx, plan):
+    rng = run.rng
+    run.hold_point()
+    initial_load(run, ctx, plan)
+    run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
+    run.read(ADDR_BRIDGE_STATUS)
+    run.release()
+    run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
+    run.append(reset_traffic(rng, 200))
+
+    # write in flight, early in the handshake
+    k = run.index()
+    run.wait_sample(k - 6)
+    run.write(ADDR_CTRL, RUN_CTRL | CTRL_DPD_BYPASS, flags=F_ABORT)
+    run.cfg_reset(20, reset_traffic(rng, 300))
+    run.op(OP_WAIT_CFG_RELEASE, aux=run.cfg_releases)
+    run.read(ADDR_ID)
+    run.read(ADDR_BRIDGE_STATUS)
+    run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
+    run.read(ADDR_BRIDGE_STATUS)
+    run.read(ADDR_CTRL)
+
+    # read in flight, late in the handshake
+    k = run.index()
+    run.wait_sample(k - 16)
+    run.read(ADDR_CTRL, flags=F_ABORT_OK)
+    run.cfg_reset(12, reset_traffic(rng, 300))
+    run.op(OP_WAIT_CFG_RELEASE, aux=run.cfg_releases)
+    run.read(ADDR_CTRL)
+    run.read(ADDR_STATUS)
+    run.read(ADDR_BRIDGE_STATUS)
+    run.append([None] * DRAIN)
+    run.drop_check()
+
+
+def build_reset_both(run, ctx, plan):
+    rng = run.rng
+    run.hold_point()
+    initial_load(run, ctx, plan)
+    run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
+    run.release()
+    run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
+    run.append(reset_traffic(rng, 300))
+
+    # released together, a write in flight
+    run.wait_sample(run.index() - 1)
+    run.write(ADDR_CTRL, CTRL_RESET, flags=F_ABORT, apply=False)
+    run.core_reset(24, reset_traffic(rng, 124, peaks=False), cfg=True)
+    run.op(OP_WAIT_CFG_RELEASE, aux=run.cfg_releases)
+    run.read(ADDR_CTRL)
+    run.read(ADDR_THRESHOLD)
+    restart(run, rng, 300, ctrl=RUN_CTRL | CTRL_DPD_BYPASS)
+
+    # clk_cfg released 30 samples after clk_core
+    run.wait_sample(run.index() - 1)
+    run.read(ADDR_DROP_COUNT, flags=F_ABORT)
+    run.core_reset(24, reset_traffic(rng, 124, peaks=False), cfg=True, cfg_release_delay=30)
+    run.op(OP_WAIT_CFG_RELEASE, aux=run.cfg_releases)
+    run.read(ADDR_CTRL)
+    restart(run, rng, 300, ctrl=RUN_CTRL | CTRL_DPD_BYPASS)
+    run.append([None] * DRAIN)
+    run.drop_check()
+
+
+# ---------------------------------------------------------------------------
+# Coverage of rounding and saturation points
+# ---------------------------------------------------------------------------
+
+
+def rounding_events(run):
+    events = set()
+
+    def note(name, value, shift):
+        half = 1 << (shift - 1)
+        if value % (1 << shift) == half:
+            events.add(f"{name} tie +" if value > 0 else f"{name} tie -")
+
+    for start, end, tables, _ in run.final[1]:
+        result = run.simulate_segment(start, end, tables, trace=True)
+        for job in result.jobs:
+            note("g", job["dk"] * job["frac"], 8)
+            raw = job["gk"] + model.rna(job["dk"] * job["frac"], 8)
+            if raw != model.sat16(raw):
+                events.add("g sat +" if raw > 0 else "g sat -")
+            for part, x in (("ci", result.xi[job["n"]]), ("cq", result.xq[job["n"]])):
+                note("c", job["g"] * x, 15)
+                raw = model.rna(job["g"] * x, 15)
+                if raw != model.sat16(raw):
+                    events.add("c sat +" if raw > 0 else "c sat -")
+        for s in range(end - start):
+            if not result.valid[s] or result.mute[s]:
+                continue
+            raw_i = result.xi[s] - result.sum_i[s]
+            if raw_i != model.sat16(raw_i):
+                events.add("y sat +" if raw_i > 0 else "y sat -")
+            acc_i, _ = result.acc[s]
+            note("out", acc_i, 14)
+            raw = model.rna(acc_i, 14)
+            if raw != model.sat16(raw):
+                events.add("out sat +" if raw > 0 else "out sat -")
+        for job in result.jobs:
+            words = tables.pulse[job["generator"]]
+            for tap in range(64):
+                s = job["base"] - 32 + tap
+                if not 0 <= s < end - start or not result.valid[s] or result.mute[s]:
+                    continue
+                word = words[64 * job["phase"] + tap]
+                hi, hq = signed(word, 12), signed(word >> 16, 12)
+                raw = job["ci"] * hi - job["cq"] * hq
+                note("p", raw, 11)
+                if model.rna(raw, 11) != model.sat16(model.rna(raw, 11)):
+                    events.add("p sat +" if raw > 0 else "p sat -")
+    return events
+
+
+# ---------------------------------------------------------------------------
+# Main
+# ---------------------------------------------------------------------------
+
+RUNS = [
+    ("workload", build_workload, "Sustained traffic at full peak capacity, throughput and latency."),
+    ("overload", build_overload, "More peaks than generators in a window, DROP_COUNT."),
+    ("tables", build_tables, "Register map, table read-back, locked table set, drain before a table write."),
+    ("reset_core", build_reset_core, "clk_core reset alone in mid-traffic, mid-pulse and mid-transfer."),
+    ("reset_cfg", build_reset_cfg, "clk_cfg reset alone in mid-transfer while traffic runs."),
+    ("reset_both", build_reset_both, "Both resets together, tables kept."),
+    ("control", build_control, "MUTE, CFR_EN and DPD_BYPASS changed in mid-traffic."),
+    ("fullscale", build_fullscale, "Full-scale samples, saturation and rounding ties."),
+    ("windows", build_windows, "Selector windows, ties, offsets at window edges, dispatch spacing."),
+    ("gain_index", build_gain_index, "Predistorter index either side of magnitude boundaries."),
+]
+
+
+def build(name, num_pulse_gen):
+    ctx = Context(num_pulse_gen)
+    for number, (run_name, builder, summary) in enumerate(RUNS):
+        if run_name == name:
+            return two_pass(builder, run_name, ctx, 1000 + number, summary)
+    raise KeyError(name)
+
+
+def report(run):
+    peaks = run.peaks()
+    drops = sum(1 for p in peaks if p["generator"] is None)
+    phases = sorted({p["phase"] for p in peaks})
+    transfers = sum(1 for o in run.ops if o[0] in (OP_WRITE, OP_READ))
+    return (f"{run.name:11s} samples {len(run.entries):5d}  transfers {transfers:4d}  "
+            f"peaks {len(peaks):4d}  dropped {drops:3d}  phases {phases}")
+
+
+def main():
+    parser = argparse.ArgumentParser(description=__doc__)
+    parser.add_argument("--num-pulse-gen", type=int, default=4)
+    parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
+    parser.add_argument("--only", nargs="*")
+    parser.add_argument("--explain", nargs=2, metavar=("RUN", "SAMPLE"),
+                        help="print the model's intermediate values for one stimulus index")
+    args = parser.parse_args()
+
+    if args.explain:
+        run = build(args.explain[0], args.num_pulse_gen)
+        index = int(args.explain[1])
+        for start, end, tables, _ in run.final[1]:
+            if start <= index < end:
+                samples = [run.model_sample(n) for n in range(start, end)]
+                print(f"run {run.name}, segment from stimulus {start}, sample {index - start} in it")
+                print(model.explain(samples, tables, index - start))
+        return
+
+    os.makedirs(args.out, exist_ok=True)
+    for run_name, _, _ in RUNS:
+        if args.only and run_name not in args.only:
+            continue
+        run = build(run_name, args.num_pulse_gen)
+        run.write_files(args.out)
+        print(report(run))
+        if run_name == "fullscale":
+            print("  rounding and saturation points:", ", ".join(sorted(rounding_events(run))))
+
+
+if __name__ == "__main__":
+    main()
