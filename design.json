@@ -15,8 +15,8 @@
     "rtl/pulse_canceller.sv",
     "rtl/delay_line.sv",
     "rtl/crest_factor_reducer.sv",
-    "rtl/complex_multiplier.sv",
     "rtl/magnitude_index.sv",
+    "rtl/pipelined_multiplier.sv",
     "rtl/predistorter.sv",
     "rtl/output_stage.sv",
     "rtl/cfg_bridge.sv",
@@ -69,7 +69,8 @@
       "+test=control",
       "+test=fullscale",
       "+test=windows",
-      "+test=gain_index"
+      "+test=gain_index",
+      "+test=test_mode"
     ]
   },
   "spec": "doc/specification.rst",

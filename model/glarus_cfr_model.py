@@ -12,6 +12,7 @@ WINDOW = 8
 DISPATCH_SPACING = 64
 MAGNITUDE_FULL = 1 << 23
 DROP_COUNT_MAX = 0xFFFF
+UNITY_GAIN = 16384
 
 
 # ---------------------------------------------------------------------------
@@ -114,8 +115,6 @@ def complex_product(gain_word, yi, yq):
     gq = signed(gain_word >> 16, 16)
     return gi * yi - gq * yq, gi * yq + gq * yi
 
-
-UNITY_GAIN = 16384
 
 
 # ---------------------------------------------------------------------------

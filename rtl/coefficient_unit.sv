@@ -19,17 +19,17 @@ module coefficient_unit (
     output logic [15:0] coefficient_q
 );
 
-    // Stages 3 to 10 of a sample above the threshold
+    // Stages 3 to 11 hold samples above the threshold, and g meets x at stage 8
     localparam int FIRST_STAGE = 3;
-    localparam int LAST_STAGE  = 10;
-    localparam int TAIL_DEPTH  = 3;
+    localparam int GAIN_STAGE  = 8;
+    localparam int LAST_STAGE  = 11;
 
     // =======================================================================
     // Control flags
     // =======================================================================
 
     logic                            eligible_1;
-    logic [LAST_STAGE:FIRST_STAGE]   above_line;
+    logic [LAST_STAGE-1:FIRST_STAGE] above_line;
 
     always_ff @(posedge clk) begin
         if (rst) begin
@@ -37,7 +37,7 @@ module coefficient_unit (
             above_line <= '0;
         end else begin
             eligible_1 <= sample_eligible;
-            above_line <= {above_line[LAST_STAGE-1:FIRST_STAGE], above_threshold};
+            above_line <= {above_line[LAST_STAGE-2:FIRST_STAGE], above_threshold};
         end
     end
 
@@ -84,11 +84,8 @@ module coefficient_unit (
 
     logic [31:0] sample_1;
     logic [31:0] sample_2;
-    logic [31:0] sample_3;
-    logic [31:0] sample_4;
-    logic [31:0] sample_5;
-    logic [31:0] sample_6;
-    logic [23:0] magnitude_line [FIRST_STAGE:LAST_STAGE+1];
+    logic [31:0] sample_line [FIRST_STAGE:GAIN_STAGE];
+    logic [23:0] magnitude_line [FIRST_STAGE:LAST_STAGE];
 
     always_ff @(posedge front_clk) begin
         sample_1 <= {sample_q, sample_i};
@@ -96,28 +93,28 @@ module coefficient_unit (
     end
 
     always_ff @(posedge value_clk) begin
-        sample_3 <= sample_2;
-        sample_4 <= sample_3;
-        sample_5 <= sample_4;
-        sample_6 <= sample_5;
+        sample_line[FIRST_STAGE] <= sample_2;
+        for (int stage = FIRST_STAGE + 1; stage <= GAIN_STAGE; stage++) begin
+            sample_line[stage] <= sample_line[stage-1];
+        end
     end
 
     always_ff @(posedge value_clk) begin
         magnitude_line[FIRST_STAGE] <= magnitude;
-        for (int stage = FIRST_STAGE + 1; stage <= LAST_STAGE + 1; stage++) begin
+        for (int stage = FIRST_STAGE + 1; stage <= LAST_STAGE; stage++) begin
             magnitude_line[stage] <= magnitude_line[stage-1];
         end
     end
 
-    assign peak_magnitude = magnitude_line[LAST_STAGE+1];
+    assign peak_magnitude = magnitude_line[LAST_STAGE];
 
     // =======================================================================
     // Scale table read
     // =======================================================================
 
-    logic [7:0] fraction_3;
-    logic [7:0] fraction_4;
-    logic [7:0] fraction_5;
+    logic [7:0]  fraction_3;
+    logic [7:0]  fraction_4;
+    logic [7:0]  fraction_5;
     logic [15:0] base_gain_5;
     logic [15:0] gain_slope_5;
 
@@ -136,80 +133,91 @@ module coefficient_unit (
     end
 
     // =======================================================================
-    // Interpolated gain, stage 6
+    // Interpolated gain, stages 6 to 8
     // =======================================================================
 
-    logic signed [24:0] slope_product;
-    logic               slope_negative;
-    logic signed [17:0] gain_wide;
-    logic signed [15:0] gain_6;
-
-    // Rounding offset and segment start folded into one sum before the shift
-    assign slope_product  = $signed(gain_slope_5) * $signed({1'b0, fraction_5});
-    assign slope_negative = gain_slope_5[15] & (fraction_5 != 8'd0);
-    assign gain_wide      = 18'((26'($signed({base_gain_5, 8'd0})) + slope_product + (slope_negative ? 26'sd127 : 26'sd128)) >>> 8);
+    logic signed [23:0] slope_product_6;
+    logic signed [15:0] base_gain_6;
+    logic signed [25:0] gain_rounding;
+    logic signed [17:0] gain_wide_7;
+    logic signed [15:0] gain_8;
 
     always_ff @(posedge value_clk) begin
-        if (gain_wide > 18'sd32767) begin
-            gain_6 <= 16'sh7FFF;
-        end else if (gain_wide < -18'sd32768) begin
-            gain_6 <= 16'sh8000;
+        slope_product_6 <= $signed(gain_slope_5) * $signed({1'b0, fraction_5});
+        base_gain_6     <= base_gain_5;
+    end
+
+    // Segment start and rounding offset folded into one sum before the shift
+    assign gain_rounding = slope_product_6[23] ? 26'sd127 : 26'sd128;
+
+    always_ff @(posedge value_clk) begin
+        gain_wide_7 <= 18'((26'($signed({base_gain_6, 8'd0})) + 26'(slope_product_6) + gain_rounding) >>> 8);
+    end
+
+    always_ff @(posedge value_clk) begin
+        if (gain_wide_7 > 18'sd32767) begin
+            gain_8 <= 16'sh7FFF;
+        end else if (gain_wide_7 < -18'sd32768) begin
+            gain_8 <= 16'sh8000;
         end else begin
-            gain_6 <= gain_wide[15:0];
+            gain_8 <= gain_wide_7[15:0];
         end
     end
 
     // =======================================================================
-    // Coefficient c = g x, stages 7 and 8
+    // Coefficient c = g x, stages 9 to 11
     // =======================================================================
 
-    logic signed [31:0] product_7_i;
-    logic signed [31:0] product_7_q;
-    logic signed [16:0] rounded_i;
-    logic signed [16:0] rounded_q;
-    logic signed [15:0] coefficient_8_i;
-    logic signed [15:0] coefficient_8_q;
+    logic signed [15:0] gain_sample_i;
+    logic signed [15:0] gain_sample_q;
+    logic signed [23:0] partial_low_i;
+    logic signed [23:0] partial_low_q;
+    logic signed [23:0] partial_high_i;
+    logic signed [23:0] partial_high_q;
+    logic               negative_i;
+    logic               negative_q;
+    logic signed [31:0] product_rounding_i;
+    logic signed [31:0] product_rounding_q;
+    logic signed [16:0] rounded_10_i;
+    logic signed [16:0] rounded_10_q;
 
+    assign gain_sample_i = sample_line[GAIN_STAGE][15:0];
+    assign gain_sample_q = sample_line[GAIN_STAGE][31:16];
+
+    // Partial products by byte of x, with the sign of g x taken from the operands
     always_ff @(posedge value_clk) begin
-        product_7_i <= gain_6 * $signed(sample_6[15:0]);
-        product_7_q <= gain_6 * $signed(sample_6[31:16]);
+        partial_low_i  <= gain_8 * $signed({1'b0, gain_sample_i[7:0]});
+        partial_low_q  <= gain_8 * $signed({1'b0, gain_sample_q[7:0]});
+        partial_high_i <= gain_8 * $signed(gain_sample_i[15:8]);
+        partial_high_q <= gain_8 * $signed(gain_sample_q[15:8]);
+        negative_i     <= (gain_8[15] ^ gain_sample_i[15]) & (gain_8 != 16'sd0) & (gain_sample_i != 16'sd0);
+        negative_q     <= (gain_8[15] ^ gain_sample_q[15]) & (gain_8 != 16'sd0) & (gain_sample_q != 16'sd0);
     end
 
     // Round to nearest, ties away from zero
-    assign rounded_i = 17'((product_7_i + (product_7_i[31] ? 32'sd16383 : 32'sd16384)) >>> 15);
-    assign rounded_q = 17'((product_7_q + (product_7_q[31] ? 32'sd16383 : 32'sd16384)) >>> 15);
+    assign product_rounding_i = negative_i ? 32'sd16383 : 32'sd16384;
+    assign product_rounding_q = negative_q ? 32'sd16383 : 32'sd16384;
+
+    always_ff @(posedge value_clk) begin
+        rounded_10_i <= 17'(((32'(partial_high_i) <<< 8) + 32'(partial_low_i) + product_rounding_i) >>> 15);
+        rounded_10_q <= 17'(((32'(partial_high_q) <<< 8) + 32'(partial_low_q) + product_rounding_q) >>> 15);
+    end
 
     // Only full-scale negative g and x can overflow, so only the upper clip is built
     always_ff @(posedge value_clk) begin
-        if (rounded_i > 17'sd32767) begin
-            coefficient_8_i <= 16'sh7FFF;
+        if (rounded_10_i > 17'sd32767) begin
+            coefficient_i <= 16'h7FFF;
         end else begin
-            coefficient_8_i <= rounded_i[15:0];
+            coefficient_i <= rounded_10_i[15:0];
         end
     end
 
     always_ff @(posedge value_clk) begin
-        if (rounded_q > 17'sd32767) begin
-            coefficient_8_q <= 16'sh7FFF;
+        if (rounded_10_q > 17'sd32767) begin
+            coefficient_q <= 16'h7FFF;
         end else begin
-            coefficient_8_q <= rounded_q[15:0];
+            coefficient_q <= rounded_10_q[15:0];
         end
     end
-
-    // =======================================================================
-    // Alignment with the candidate, stage 11
-    // =======================================================================
-
-    logic [31:0] coefficient_line [TAIL_DEPTH];
-
-    always_ff @(posedge value_clk) begin
-        coefficient_line[0] <= {coefficient_8_q, coefficient_8_i};
-        for (int stage = 1; stage < TAIL_DEPTH; stage++) begin
-            coefficient_line[stage] <= coefficient_line[stage-1];
-        end
-    end
-
-    assign coefficient_i = coefficient_line[TAIL_DEPTH-1][15:0];
-    assign coefficient_q = coefficient_line[TAIL_DEPTH-1][31:16];
 
 endmodule

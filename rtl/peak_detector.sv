@@ -117,7 +117,9 @@ module peak_detector (
 
     // Slope and curvature from three neighbours, stage 4
     assign slope_next     = $signed({1'b0, magnitude_4}) - $signed({1'b0, magnitude});
-    assign curvature_next = $signed({1'b0, magnitude_3, 1'b0}) - $signed({2'b00, magnitude_4}) - $signed({2'b00, magnitude});
+    assign curvature_next = $signed({1'b0, magnitude_3, 1'b0})
+                          - $signed({2'b00, magnitude_4})
+                          - $signed({2'b00, magnitude});
 
     always_ff @(posedge clk) begin
         slope_4     <= slope_next;

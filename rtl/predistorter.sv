@@ -22,37 +22,34 @@ module predistorter (
   localparam int          NUM_TAPS  = 3;
   localparam logic [31:0] UNIT_GAIN = 32'h0000_4000;
 
-  // Round to nearest, ties away from zero, by 2^14
-  function automatic logic signed [19:0] round_product(input logic signed [33:0] value);
+  // Round to nearest, ties away from zero, then saturate
+  function automatic logic [15:0] round_saturate(input logic signed [33:0] value);
     logic signed [33:0] offset;
+    logic signed [19:0] rounded;
     offset = value[33] ? 34'sd8191 : 34'sd8192;
-    return 20'((value + offset) >>> 14);
-  endfunction
-
-  function automatic logic [15:0] saturate(input logic signed [19:0] value);
-    if (value > 20'sd32767)
+    rounded = 20'((value + offset) >>> 14);
+    if (rounded > 20'sd32767)
       return 16'h7fff;
-    if (value < -20'sd32768)
+    if (rounded < -20'sd32768)
       return 16'h8000;
-    return value[15:0];
+    return rounded[15:0];
   endfunction
 
-  // Flags are indexed by the stage that holds them.
-  logic [73:62]       valid;
-  logic [73:62]       mute;
-  logic [67:62]       bypass;
-  logic [68:62][31:0] delayed_sample;
-  logic [7:0]         index;
-  logic [NUM_TAPS-1:0][32:0] product_i;
-  logic [NUM_TAPS-1:0][32:0] product_q;
-  logic signed [32:0] tail_i;
-  logic signed [32:0] tail_q;
-  logic signed [33:0] partial_i;
-  logic signed [33:0] partial_q;
-  logic signed [33:0] sum_i;
-  logic signed [33:0] sum_q;
-  logic signed [19:0] rounded_i;
-  logic signed [19:0] rounded_q;
+  // Flags and the delayed sample are indexed by the stage that holds them.
+  logic [73:62]                        valid;
+  logic [73:62]                        mute;
+  logic [68:62]                        bypass;
+  logic [69:62][31:0]                  delayed_sample;
+  logic [7:0]                          index;
+  logic [NUM_TAPS-1:0][1:0][1:0][31:0] product;
+  logic [NUM_TAPS-1:0][32:0]           tap_i;
+  logic [NUM_TAPS-1:0][32:0]           tap_q;
+  logic signed [32:0]                  tail_i;
+  logic signed [32:0]                  tail_q;
+  logic signed [33:0]                  partial_i;
+  logic signed [33:0]                  partial_q;
+  logic signed [33:0]                  sum_i;
+  logic signed [33:0]                  sum_q;
 
   // Sample flags
   always_ff @(posedge clk) begin
@@ -64,12 +61,12 @@ module predistorter (
 
   always_ff @(posedge clk) begin
     mute <= {mute[72:62], cancelled_mute};
-    bypass <= {bypass[66:62], cancelled_dpd_bypass};
+    bypass <= {bypass[67:62], cancelled_dpd_bypass};
   end
 
   // Sample delay to the multipliers
   always_ff @(posedge clk) begin
-    delayed_sample <= {delayed_sample[67:62], cancelled_q, cancelled_i};
+    delayed_sample <= {delayed_sample[68:62], cancelled_q, cancelled_i};
   end
 
   // Table index
@@ -80,8 +77,8 @@ module predistorter (
     .index    (index)
   );
 
-  // All three tables are read for every sample, so each tap's gain belongs
-  // to the sample beside it.
+  // The read enables stay high and all three tables take the same index, so
+  // each tap's gain belongs to the sample beside it and is never stale.
   assign gain_read_enable = '1;
   assign gain_read_address = {NUM_TAPS{index}};
 
@@ -90,43 +87,44 @@ module predistorter (
     logic [31:0] gain;
 
     always_ff @(posedge clk) begin
-      if (bypass[67])
+      if (bypass[68])
         gain <= (tap == 0) ? UNIT_GAIN : '0;
       else
         gain <= gain_read_data[32*tap +: 32];
     end
 
-    complex_multiplier u_complex_multiplier (
-      .clk       (clk),
-      .gain_i    (gain[15:0]),
-      .gain_q    (gain[31:16]),
-      .sample_i  (delayed_sample[68][15:0]),
-      .sample_q  (delayed_sample[68][31:16]),
-      .product_i (product_i[tap]),
-      .product_q (product_q[tap])
-    );
+    // Component 0 is I and component 1 is Q.
+    for (genvar g = 0; g < 2; g++) begin : g_gain
+      for (genvar s = 0; s < 2; s++) begin : g_sample
+        pipelined_multiplier u_multiplier (
+          .clk       (clk),
+          .operand_a (gain[16*g +: 16]),
+          .operand_b (delayed_sample[69][16*s +: 16]),
+          .product   (product[tap][g][s])
+        );
+      end
+    end
+
+    assign tap_i[tap] = 33'($signed(product[tap][0][0])) - 33'($signed(product[tap][1][1]));
+    assign tap_q[tap] = 33'($signed(product[tap][0][1])) + 33'($signed(product[tap][1][0]));
   end
 
-  // Sum of taps, transposed so that each product meets the later samples'
-  // products without a delay line of its own
+  // Tap sum in transposed form. The tail and partial registers carry the two
+  // earlier samples' products forward, so that acc[n] = P0[n] + P1[n-1] +
+  // P2[n-2] takes three-input adds only.
   always_ff @(posedge clk) begin
-    tail_i <= product_i[2];
-    tail_q <= product_q[2];
-    partial_i <= 34'($signed(product_i[1])) + 34'(tail_i);
-    partial_q <= 34'($signed(product_q[1])) + 34'(tail_q);
-    sum_i <= 34'($signed(product_i[0])) + partial_i;
-    sum_q <= 34'($signed(product_q[0])) + partial_q;
+    tail_i <= tap_i[2];
+    tail_q <= tap_q[2];
+    partial_i <= 34'($signed(tap_i[1])) + 34'(tail_i);
+    partial_q <= 34'($signed(tap_q[1])) + 34'(tail_q);
+    sum_i <= 34'($signed(tap_i[0])) + partial_i;
+    sum_q <= 34'($signed(tap_q[0])) + partial_q;
   end
 
   // Round and saturate
   always_ff @(posedge clk) begin
-    rounded_i <= round_product(sum_i);
-    rounded_q <= round_product(sum_q);
-  end
-
-  always_ff @(posedge clk) begin
-    result_i <= saturate(rounded_i);
-    result_q <= saturate(rounded_q);
+    result_i <= round_saturate(sum_i);
+    result_q <= round_saturate(sum_q);
   end
 
   assign result_valid = valid[73];

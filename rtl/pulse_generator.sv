@@ -99,7 +99,8 @@ module pulse_generator (
         held_phase         <= job_phase;
     end
 
-    // Tap 0 is read position cycles after the take, so that it meets sample b - 32
+    // The first tap is read as many cycles after the take as the base lies
+    // into the window, so that it meets sample b - 32
     assign start       = (take & (job_position == 4'd0)) | (waiting & (wait_count == 4'd0));
     assign start_phase = waiting ? held_phase : job_phase;
     assign last_tap    = read_address[5:0] == 6'd63;
@@ -139,12 +140,18 @@ module pulse_generator (
     logic signed [15:0] coefficient_q;
     logic signed [11:0] tap_i;
     logic signed [11:0] tap_q;
-    logic signed [27:0] product_ii;
-    logic signed [27:0] product_qq;
-    logic signed [27:0] product_iq;
-    logic signed [27:0] product_qi;
+    logic signed [21:0] high_ii;
+    logic signed [21:0] high_qq;
+    logic signed [21:0] high_iq;
+    logic signed [21:0] high_qi;
+    logic signed [21:0] low_ii;
+    logic signed [21:0] low_qq;
+    logic signed [21:0] low_iq;
+    logic signed [21:0] low_qi;
     logic signed [28:0] sum_i;
     logic signed [28:0] sum_q;
+    logic signed [28:0] sum_rounding_i;
+    logic signed [28:0] sum_rounding_q;
     logic signed [17:0] rounded_i;
     logic signed [17:0] rounded_q;
     logic        [15:0] pulse_register_i;
@@ -162,22 +169,29 @@ module pulse_generator (
         tap_q <= data_valid ? read_data[27:16] : 12'd0;
     end
 
-    // One product per cycle, then the sums
+    // Partial products by the upper and lower six bits of each tap
     always_ff @(posedge pipeline_clk) begin
-        product_ii <= coefficient_i * tap_i;
-        product_qq <= coefficient_q * tap_q;
-        product_iq <= coefficient_i * tap_q;
-        product_qi <= coefficient_q * tap_i;
+        high_ii <= coefficient_i * $signed(tap_i[11:6]);
+        high_qq <= coefficient_q * $signed(tap_q[11:6]);
+        high_iq <= coefficient_i * $signed(tap_q[11:6]);
+        high_qi <= coefficient_q * $signed(tap_i[11:6]);
+        low_ii  <= coefficient_i * $signed({1'b0, tap_i[5:0]});
+        low_qq  <= coefficient_q * $signed({1'b0, tap_q[5:0]});
+        low_iq  <= coefficient_i * $signed({1'b0, tap_q[5:0]});
+        low_qi  <= coefficient_q * $signed({1'b0, tap_i[5:0]});
     end
 
+    // ci hi - cq hq and ci hq + cq hi at full width
     always_ff @(posedge pipeline_clk) begin
-        sum_i <= 29'(product_ii) - 29'(product_qq);
-        sum_q <= 29'(product_iq) + 29'(product_qi);
+        sum_i <= ((29'(high_ii) - 29'(high_qq)) <<< 6) + 29'(low_ii) - 29'(low_qq);
+        sum_q <= ((29'(high_iq) + 29'(high_qi)) <<< 6) + 29'(low_iq) + 29'(low_qi);
     end
 
     // Round to nearest, ties away from zero
-    assign rounded_i = 18'((sum_i + (sum_i[28] ? 29'sd1023 : 29'sd1024)) >>> 11);
-    assign rounded_q = 18'((sum_q + (sum_q[28] ? 29'sd1023 : 29'sd1024)) >>> 11);
+    assign sum_rounding_i = sum_i[28] ? 29'sd1023 : 29'sd1024;
+    assign sum_rounding_q = sum_q[28] ? 29'sd1023 : 29'sd1024;
+    assign rounded_i      = 18'((sum_i + sum_rounding_i) >>> 11);
+    assign rounded_q      = 18'((sum_q + sum_rounding_q) >>> 11);
 
     always_ff @(posedge pipeline_clk) begin
         if (rounded_i > 18'sd32767) begin

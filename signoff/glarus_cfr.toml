@@ -44,3 +44,39 @@ hold   = { scan_en = 0, test_mode = 0 }
 ports  = ["scan_out*"]
 stage  = "layout"
 reason = "scan flip-flops are swapped in after floorplan and stitched after global placement"
+
+# ---------------------------------------------------------------------------
+# Clock-domain crossings
+# ---------------------------------------------------------------------------
+
+[[crossing]]
+scheme = "reset"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["func"]
+reason = "asynchronous reset pins, each released through its own two-stage synchronizer"
+
+[[crossing]]
+scheme = "other"
+from   = ["rst_core_n", "rst_cfg_n"]
+modes  = ["shift"]
+reason = "test_mode bypasses the reset synchronizers, so the pins drive the resets directly"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_bridge.request", "u_reg_file.response"]
+reason = "four-phase handshake levels of the register bridge"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_cfg_bridge.u_core_reset_monitor.rst"]
+reason = "clk_core reset state seen by the bridge, asserted asynchronously by rst_core_n"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_cfg_bridge.request_write", "u_cfg_bridge.request_address", "u_cfg_bridge.request_write_data"]
+reason = "request bundle, held stable under the request level and captured after its synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_reg_file.response_read_data"]
+reason = "response data, held stable under the response level and captured after its synchronizer"

@@ -29,8 +29,9 @@ module glarus_cfr_tb;
   localparam int MEASURE_END   = 39;
 
   // expected word
-  localparam int EXP_VALID    = 32;
-  localparam int EXP_TOLERANT = 33;
+  localparam int EXP_VALID       = 32;
+  localparam int EXP_TOLERANT    = 33;
+  localparam int EXP_MUTE_SWITCH = 34;
 
   // register program
   localparam int OP_END               = 0;
@@ -41,7 +42,6 @@ module glarus_cfr_tb;
   localparam int OP_WAIT_CORE_RELEASE = 5;
   localparam int OP_WAIT_CFG_RELEASE  = 6;
   localparam int OP_ACK_AFTER         = 7;
-  localparam int OP_IDLE              = 8;
 
   localparam int F_ABORT    = 1;
   localparam int F_ABORT_OK = 2;
@@ -53,7 +53,7 @@ module glarus_cfr_tb;
 
   logic [31:0] meta     [0:15];
   logic [43:0] stimulus [0:MAX_SAMPLES-1];
-  logic [33:0] expected [0:MAX_SAMPLES-1];
+  logic [34:0] expected [0:MAX_SAMPLES-1];
   logic [95:0] register_program [0:MAX_OPS-1];
 
   string test;
@@ -190,8 +190,10 @@ module glarus_cfr_tb;
     $readmemh({"tests/cases/", test, ".in.hex"}, stimulus, 0, samples - 1);
     $readmemh({"tests/cases/", test, ".exp.hex"}, expected, 0, samples - 1);
     $readmemh({"tests/cases/", test, ".ops.hex"}, register_program, 0, operations - 1);
-    $display("run %s: %0d samples, %0d register transfers, clk_core %0.3f ns",
-             test, samples, transfers, period_ns);
+    // test mode bypasses the reset synchronizers, scan stays off
+    test_mode = meta[5][1];
+    $display("run %s: %0d samples, %0d register transfers, clk_core %0.3f ns%s",
+             test, samples, transfers, period_ns, test_mode ? ", test_mode 1" : "");
     loaded = 1;
   end
 
@@ -245,36 +247,27 @@ module glarus_cfr_tb;
   // Sample stream and output check
   // =========================================================================
 
-  int          stream_index;
-  int          cycle;
-  int          releases_granted = 0;
-  int          core_releases    = 0;
-  int          cfg_releases     = 0;
-  int          core_asserts     = 0;
-  logic [33:0] queue_expected [0:DEPTH-1];
+  int          stream_index         = -1;
+  int          cycle                = 0;
+  int          releases_granted     = 0;
+  int          core_releases        = 0;
+  int          cfg_releases         = 0;
+  int          core_asserts         = 0;
+  int          checked_valid        = 0;
+  int          measure_first_input  = -1;
+  int          measure_last_input   = -1;
+  int          measure_first_output = -1;
+  int          measure_outputs      = 0;
+  real         measure_start_ns     = 0.0;
+  real         measure_end_ns       = 0.0;
+  bit          explained            = 0;
+  bit          stream_done          = 0;
+  bit          in_mute_switch       = 0;
+  bit          mute_switched        = 0;
+  logic [34:0] queue_expected [0:DEPTH-1];
   int          queue_index    [0:DEPTH-1];
-  int          checked_valid;
-  int          measure_first_input;
-  int          measure_last_input;
-  int          measure_first_output;
-  int          measure_outputs;
-  real         measure_start_ns;
-  real         measure_end_ns;
-  bit          explained;
-  bit          stream_done;
 
   initial begin
-    stream_index         = -1;
-    cycle                = 0;
-    checked_valid        = 0;
-    measure_first_input  = -1;
-    measure_last_input   = -1;
-    measure_first_output = -1;
-    measure_outputs      = 0;
-    measure_start_ns     = 0.0;
-    measure_end_ns       = 0.0;
-    explained            = 0;
-    stream_done          = 0;
     foreach (queue_expected[k]) begin
       queue_expected[k] = '0;
       queue_index[k]    = -1;
@@ -287,13 +280,29 @@ module glarus_cfr_tb;
 
   task automatic check_output();
     int          slot;
-    logic [33:0] want;
+    logic [34:0] want;
     bit          valid_ok;
+    bit          data_ok;
 
     slot = (cycle - LATENCY - 1 + DEPTH) % DEPTH;
     want = queue_expected[slot];
     valid_ok = want[EXP_TOLERANT] || (m_axis_tvalid === want[EXP_VALID]);
-    if (!valid_ok || m_axis_tdata !== want[31:0]) begin
+    data_ok  = (m_axis_tdata === want[31:0]) && !(mute_switched && want[EXP_MUTE_SWITCH] && want[31:0] != 0);
+
+    // inside a mute window the output may turn to zero at any sample, once
+    if (want[EXP_MUTE_SWITCH]) begin
+      in_mute_switch = 1;
+      if (m_axis_tdata === 32'h0 && want[31:0] != 32'h0) begin
+        mute_switched = 1;
+        data_ok       = 1;
+      end
+    end else if (in_mute_switch) begin
+      if (!mute_switched) fail("MUTE did not take effect inside its window");
+      in_mute_switch = 0;
+      mute_switched  = 0;
+    end
+
+    if (!valid_ok || !data_ok) begin
       fail($sformatf("cycle %0d, sample %0d: expected tvalid %0b tdata %08h, got tvalid %0b tdata %08h",
                      cycle, queue_index[slot], want[EXP_VALID], want[31:0], m_axis_tvalid, m_axis_tdata));
       if (!explained && queue_index[slot] >= 0) begin
@@ -376,20 +385,11 @@ module glarus_cfr_tb;
   // Register port
   // =========================================================================
 
-  bit          transfer_active;
-  int          ack_stream_index;
-  logic [31:0] read_data;
-  bit          ack_seen;
-  bit          last_ack;
-  int          cfg_edges_in_reset;
-
-  initial begin
-    transfer_active    = 0;
-    ack_stream_index   = -1;
-    read_data          = '0;
-    last_ack           = 0;
-    cfg_edges_in_reset = 0;
-  end
+  bit          transfer_active    = 0;
+  int          ack_stream_index   = -1;
+  logic [31:0] read_data          = '0;
+  bit          last_ack           = 0;
+  int          cfg_edges_in_reset = 0;
 
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) cfg_edges_in_reset++;
@@ -529,7 +529,6 @@ module glarus_cfr_tb;
             fail($sformatf("table access acknowledged at sample %0d, before sample %0d left the output",
                            ack_stream_index, argument));
         end
-        OP_IDLE: repeat (argument) @(posedge clk_cfg);
         default: fail($sformatf("unknown operation %0d", code));
       endcase
     end

@@ -67,7 +67,7 @@ module reset_xcheck;
   bit     checking_core = 1'b0;
   bit     checking_cfg  = 1'b0;
 
-  task report(input [8*96-1:0] message);
+  task report(input string message);
     begin
       errors = errors + 1;
       if (errors <= 10) $display("ERROR at %0.3f ns: %0s", $realtime, message);

@@ -39,6 +39,7 @@ CTRL_SHIFT = 40
 # expected word
 EXP_VALID = 1 << 32
 EXP_TOLERANT = 1 << 33
+EXP_MUTE_SWITCH = 1 << 34
 
 # register program
 OP_END = 0
@@ -49,7 +50,6 @@ OP_RELEASE = 4
 OP_WAIT_CORE_RELEASE = 5
 OP_WAIT_CFG_RELEASE = 6
 OP_ACK_AFTER = 7
-OP_IDLE = 8
 
 F_ABORT = 1
 F_ABORT_OK = 2
@@ -58,6 +58,7 @@ F_IN_RESET = 8
 
 # meta words
 META_FIGURES = 1
+META_TEST_MODE = 2
 
 # ---------------------------------------------------------------------------
 # Settings
@@ -141,10 +142,6 @@ def find_iq(m_target, angle=0.0):
 def scaled(sample, ratio):
     return (max(-32768, min(32767, int(round(sample[0] * ratio)))),
             max(-32768, min(32767, int(round(sample[1] * ratio)))))
-
-
-def magnitude(sample):
-    return math.hypot(sample[0], sample[1]) / 32768
 
 
 # ---------------------------------------------------------------------------
@@ -246,6 +243,7 @@ class Run:
         self.segments = []
         self.ctrl = CTRL_RESET
         self.exp_override = {}
+        self.mute_switch = set()
         self.model_invalid = set()
         self.pending_flags = 0
         self.tolerant_left = 0
@@ -256,7 +254,7 @@ class Run:
         self.cfg_releases = 0
         self.drops_accounted = {}
         self.meta_flags = 0
-        self.last_elastic = -1000
+        self.last_hold = -1000
         self.last_active = -1000
         self.final = None
 
@@ -269,7 +267,7 @@ class Run:
         self.new_segment()
         self.append([None] * 4)
 
-    # stream ----------------------------------------------------------------
+    # Sample stream
 
     def append(self, samples, flags=0):
         first = len(self.entries)
@@ -297,13 +295,14 @@ class Run:
     def new_segment(self):
         self.segments.append([len(self.entries), None])
 
-    def elastic(self):
-        """An invalid sample that the bench repeats until the next release."""
+    def hold(self):
+        """An invalid sample that the bench repeats until the next release,
+        after enough quiet samples for register checks of a drained path."""
         if self.index() - self.last_active < DRAIN:
             self.append([None] * (DRAIN - (self.index() - self.last_active)))
         self.new_segment()
         self.holding = self.append([None], ELASTIC)
-        self.last_elastic = self.holding
+        self.last_hold = self.holding
 
     def release(self):
         self.op(OP_RELEASE)
@@ -311,11 +310,7 @@ class Run:
         self.holding = None
         self.tables_dirty = False
 
-    def hold_point(self):
-        """Run register checks on a drained data path."""
-        self.elastic()
-
-    # register program ------------------------------------------------------
+    # Register program
 
     def op(self, code, flags=0, address=0, data=0, aux=0):
         self.ops.append((code, flags, address, data & 0xFFFFFFFF, aux))
@@ -329,7 +324,8 @@ class Run:
         if address == ADDR_DROP_COUNT:
             self.account_drops()
         if self.regs.table_slot(address) is not None and self.regs.ctrl & CTRL_MUTE:
-            if self.holding is None:
+            unchanged = self.regs.read(address) == data & (0xFFFFFF if address == ADDR_THRESHOLD else 0xFFFFFFFF)
+            if self.holding is None and not unchanged:
                 self.tables_dirty = True
         self.op(OP_WRITE, flags, address, data, deadline)
         if apply:
@@ -351,17 +347,29 @@ class Run:
         for n in range(start, start + gap):
             self.entries[n] = (self.entries[n] & ~(0xF << CTRL_SHIFT)) | (value << CTRL_SHIFT)
 
-    # loads -----------------------------------------------------------------
+    def mute_in_traffic(self, samples, value):
+        """Set MUTE while valid samples keep coming. The write lands at an
+        unknown sample inside the window, and the bench accepts the switch
+        to zero output at any sample there, once."""
+        if not value & CTRL_MUTE or self.ctrl & CTRL_MUTE:
+            raise AssertionError(f"{self.name}: mute_in_traffic only mutes")
+        start = self.append(samples)
+        self.wait_sample(start + 1)
+        self.write(ADDR_CTRL, value, deadline=start + len(samples))
+        self.ctrl = value
+        self.mute_switch.update(range(start, start + len(samples)))
+
+    # Table loads
 
     def load(self, address, words, indices=None):
         for index in (range(len(words)) if indices is None else sorted(indices)):
             self.write(address + index, words[index])
 
-    # resets ----------------------------------------------------------------
+    # Resets
 
     def close_epoch(self):
         k = self.index()
-        if k - self.last_elastic < LATENCY + 8:
+        if k - self.last_hold < LATENCY + 8:
             raise AssertionError(f"{self.name}: reset too close to a hold")
         self.account_drops(upto=k)
         for n in range(max(0, k - LATENCY), k):
@@ -404,7 +412,7 @@ class Run:
         self.cfg_releases += 1
         self.append(samples[length:])
 
-    # model -----------------------------------------------------------------
+    # Model
 
     def model_sample(self, n):
         word = self.entries[n]
@@ -451,7 +459,7 @@ class Run:
             results.append((start, end, tables, result))
             expected[start:end] = result.output
         assert len(expected) == len(self.entries)
-        exp_words = []
+        expected_words = []
         for n, (valid, data) in enumerate(expected):
             if n in self.exp_override:
                 valid, data, tolerant = self.exp_override[n]
@@ -459,8 +467,9 @@ class Run:
                 tolerant = False
                 if n in self.model_invalid:
                     valid, data = 0, 0
-            exp_words.append((EXP_VALID if valid else 0) | (EXP_TOLERANT if tolerant else 0) | data)
-        self.final = (exp_words, results)
+            expected_words.append((EXP_VALID if valid else 0) | (EXP_TOLERANT if tolerant else 0) |
+                             (EXP_MUTE_SWITCH if n in self.mute_switch else 0) | data)
+        self.final = (expected_words, results)
         self.check_program()
         return self
 
@@ -477,7 +486,7 @@ class Run:
         if released != len(holds):
             raise AssertionError(f"{self.name}: {len(holds)} holds, {released} releases")
 
-    # statistics --------------------------------------------------------------
+    # Statistics
 
     def peaks(self):
         found = []
@@ -486,10 +495,10 @@ class Run:
                 found.append(dict(p, n=p["n"] + start, base=p["base"] + start))
         return found
 
-    # output ------------------------------------------------------------------
+    # Case files
 
     def write_files(self, directory):
-        exp_words, _ = self.final
+        expected_words, _ = self.final
         header = (f"// Generated by tests/gen_cases.py for run {self.name} "
                   f"(NUM_PULSE_GEN {self.num_pulse_gen}, seed {self.seed}). Do not edit.\n"
                   f"// {self.summary}\n")
@@ -509,8 +518,9 @@ class Run:
                 f.write(f"{word:011x}\n")
         with open(os.path.join(directory, f"{self.name}.exp.hex"), "w") as f:
             f.write(header)
-            f.write("// [33] tvalid may lag a reset, [32] tvalid, [31:0] tdata, 74 cycles after the input\n")
-            for word in exp_words:
+            f.write("// [34] mute may start here, [33] tvalid may lag a reset, [32] tvalid, [31:0] tdata,"
+                    " 74 cycles after the input\n")
+            for word in expected_words:
                 f.write(f"{word:09x}\n")
         with open(os.path.join(directory, f"{self.name}.ops.hex"), "w") as f:
             f.write(header)
@@ -634,38 +644,38 @@ class Context:
         self.gain = gain_tables()
 
 
-def standard_tables(run, ctx):
+def standard_tables(run, context):
     run.tables.threshold = THRESHOLD
-    run.tables.scale = list(ctx.scale)
-    run.tables.gain = [list(t) for t in ctx.gain]
-    run.tables.pulse = [list(t) for t in ctx.pulse]
+    run.tables.scale = list(context.scale)
+    run.tables.gain = [list(t) for t in context.gain]
+    run.tables.pulse = [list(t) for t in context.pulse]
 
 
-def two_pass(build, name, ctx, seed, summary):
+def two_pass(build, name, context, seed, summary):
     """Build once on a scratch run with every table in place to find the
     entries the stream reads, then again loading only those."""
-    plan = Run(name, ctx.num_pulse_gen, seed, summary)
-    standard_tables(plan, ctx)
-    build(plan, ctx, None)
+    plan = Run(name, context.num_pulse_gen, seed, summary)
+    standard_tables(plan, context)
+    build(plan, context, None)
     plan.finish()
-    run = Run(name, ctx.num_pulse_gen, seed, summary)
-    build(run, ctx, plan)
+    run = Run(name, context.num_pulse_gen, seed, summary)
+    build(run, context, plan)
     return run.finish()
 
 
-def initial_load(run, ctx, plan, threshold=THRESHOLD):
+def initial_load(run, context, plan, threshold=THRESHOLD):
     run.write(ADDR_THRESHOLD, threshold)
     if plan is None:
-        standard_tables(run, ctx)
+        standard_tables(run, context)
     else:
-        load_used(run, ctx.scale, ctx.pulse, ctx.gain, plan)
+        load_used(run, context.scale, context.pulse, context.gain, plan)
 
 
-def build_workload(run, ctx, plan):
+def build_workload(run, context, plan):
     run.meta_flags |= META_FIGURES
-    traffic, centres = capacity_traffic(run.rng, 3000, ctx.num_pulse_gen)
-    run.hold_point()
-    initial_load(run, ctx, plan)
+    traffic, centres = capacity_traffic(run.rng, 3000, context.num_pulse_gen)
+    run.hold()
+    initial_load(run, context, plan)
     run.release()
     run.set_ctrl(RUN_CTRL)
     first = run.append(traffic)
@@ -676,19 +686,19 @@ def build_workload(run, ctx, plan):
     run.read(ADDR_STATUS)
 
 
-def build_overload(run, ctx, plan):
-    n_gen = ctx.num_pulse_gen
+def build_overload(run, context, plan):
+    generators = context.num_pulse_gen
     segments = []
     for extra in (1, 2, 3, 1, 2, 3):
         samples = background(run.rng, 160, rms=0.1)
         n = 24
-        for k in range(n_gen + extra):
+        for k in range(generators + extra):
             m_peak, u, v = random_offset_peak(run.rng, centred=k % 2 == 0)
             place(samples, n, peak_triple(m_peak, u, v, run.rng.uniform(-3, 3)))
             n += 9 + run.rng.randrange(3)
         segments.append(samples)
-    run.hold_point()
-    initial_load(run, ctx, plan)
+    run.hold()
+    initial_load(run, context, plan)
     run.release()
     run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
     for samples in segments[:3]:
@@ -705,10 +715,10 @@ def build_overload(run, ctx, plan):
     run.read(ADDR_DROP_COUNT)
 
 
-def window_groups(rng, n_gen):
+def window_groups(rng, generators):
     """Short sample groups, each for one selector or dispatch case."""
     groups = []
-    m_hi = int(0.8 * 0.8 * (1 << 22))
+    m_high = int(0.8 * 0.8 * (1 << 22))
     quiet = 90
 
     def group(length=quiet):
@@ -716,49 +726,49 @@ def window_groups(rng, n_gen):
 
     # DR-1: d near -1/2 and +1/2 at window position 0
     g = group()
-    place(g, 20, peak_triple(m_hi, 1, 400000, 0.3))
-    place(g, 24, peak_triple(m_hi - 500000, 20000, 30000, 1.0))
+    place(g, 20, peak_triple(m_high, 1, 400000, 0.3))
+    place(g, 24, peak_triple(m_high - 500000, 20000, 30000, 1.0))
     groups.append(("d -1/2 at position 0", g))
     g = group()
-    place(g, 20, peak_triple(m_hi, 300000, 0, -2.0))
+    place(g, 20, peak_triple(m_high, 300000, 0, -2.0))
     groups.append(("d +1/2 at position 0, plateau", g))
 
     # DR-1: d near -1/2 and +1/2 at window position 7
     g = group()
-    place(g, 20, peak_triple(m_hi - 400000, 90000, 80000, 2.0))
-    place(g, 27, peak_triple(m_hi, 1, 500000, 0.7))
+    place(g, 20, peak_triple(m_high - 400000, 90000, 80000, 2.0))
+    place(g, 27, peak_triple(m_high, 1, 500000, 0.7))
     groups.append(("d -1/2 at position 7", g))
     g = group()
-    place(g, 20, peak_triple(m_hi - 400000, 90000, 80000, -1.0))
-    place(g, 27, peak_triple(m_hi, 250000, 0, 2.5))
+    place(g, 20, peak_triple(m_high - 400000, 90000, 80000, -1.0))
+    place(g, 27, peak_triple(m_high, 250000, 0, 2.5))
     groups.append(("d +1/2 at position 7, base at 8", g))
 
     # candidate in the release cycle opens the next window
     g = group()
-    place(g, 20, peak_triple(m_hi - 300000, 60000, 60000, 0.1))
-    place(g, 28, peak_triple(m_hi, 50000, 70000, 1.1))
-    place(g, 36, peak_triple(m_hi - 100000, 70000, 50000, 2.1))
+    place(g, 20, peak_triple(m_high - 300000, 60000, 60000, 0.1))
+    place(g, 28, peak_triple(m_high, 50000, 70000, 1.1))
+    place(g, 36, peak_triple(m_high - 100000, 70000, 50000, 2.1))
     groups.append(("candidates at w, w+8 and w+16", g))
 
     # selector tie and strictly greater
     g = group()
-    place(g, 20, peak_triple(m_hi, 60000, 90000, 0.4))
-    place(g, 24, peak_triple(m_hi, 90000, 60000, -2.4))
+    place(g, 20, peak_triple(m_high, 60000, 90000, 0.4))
+    place(g, 24, peak_triple(m_high, 90000, 60000, -2.4))
     groups.append(("tie keeps the held peak", g))
     g = group()
-    place(g, 20, peak_triple(m_hi, 60000, 90000, 0.4))
-    place(g, 24, peak_triple(m_hi + 1, 90000, 60000, -2.4))
+    place(g, 20, peak_triple(m_high, 60000, 90000, 0.4))
+    place(g, 24, peak_triple(m_high + 1, 90000, 60000, -2.4))
     groups.append(("greater by one replaces", g))
     g = group()
-    place(g, 20, peak_triple(m_hi, 60000, 90000, 0.4))
-    place(g, 25, peak_triple(m_hi - 1, 90000, 60000, -2.4))
+    place(g, 20, peak_triple(m_high, 60000, 90000, 0.4))
+    place(g, 25, peak_triple(m_high - 1, 90000, 60000, -2.4))
     groups.append(("smaller by one is ignored", g))
 
     # plateaus and the strict threshold
     g = group()
-    place(g, 20, peak_triple(m_hi, 80000, 0, 1.5))
-    g[22] = find_iq(m_hi, 1.7)
-    g[23] = find_iq(m_hi - 200000, 1.9)
+    place(g, 20, peak_triple(m_high, 80000, 0, 1.5))
+    g[22] = find_iq(m_high, 1.7)
+    g[23] = find_iq(m_high - 200000, 1.9)
     place(g, 40, peak_triple(THRESHOLD, 50000, 60000, -1.5))
     place(g, 60, peak_triple(THRESHOLD + 1, 50000, 60000, -0.5))
     groups.append(("three-sample plateau, m equal to T2 and T2 + 1", g))
@@ -772,32 +782,32 @@ def window_groups(rng, n_gen):
     cases = [(u, v) for (v, u) in cases] + [(u, v) for (u, v) in cases]
     cases += [(t, t), (1, 7 * t + 7)]
     for k, (u, v) in enumerate(cases):
-        place(g, n, peak_triple(m_hi, u, v, 0.5 * k))
+        place(g, n, peak_triple(m_high, u, v, 0.5 * k))
         n += 20
     groups.append(("rounding either side of 1/8 and 3/8", g))
 
     # a full set of generators, then a fifth peak whose base is 64 or 63 samples on
-    spacing = 64 // n_gen
+    spacing = 64 // generators
     flat = (120000, 120000)
     for first, fifth, label in (((200000, 200000), flat, "bases 64 apart, d = 0"),
                                 ((200000, 100000), flat, "bases 63 apart, first d = +1/4"),
                                 ((200000, 0), (200000, 0), "bases 64 apart, both d = +1/2")):
         g = group(220)
         n = 30
-        place(g, n, peak_triple(m_hi, first[0], first[1], 0.2))
-        for k in range(1, n_gen):
-            place(g, n + spacing * k, peak_triple(m_hi - 1000 * k, flat[0], flat[1], 0.2 + k))
-        place(g, n + 64, peak_triple(m_hi, fifth[0], fifth[1], -1.0))
-        place(g, n + 64 + spacing, peak_triple(m_hi - 5000, flat[0], flat[1], 1.3))
-        place(g, n + 64 + 2 * spacing + 1, peak_triple(m_hi - 6000, flat[0], flat[1], 2.3))
+        place(g, n, peak_triple(m_high, first[0], first[1], 0.2))
+        for k in range(1, generators):
+            place(g, n + spacing * k, peak_triple(m_high - 1000 * k, flat[0], flat[1], 0.2 + k))
+        place(g, n + 64, peak_triple(m_high, fifth[0], fifth[1], -1.0))
+        place(g, n + 64 + spacing, peak_triple(m_high - 5000, flat[0], flat[1], 1.3))
+        place(g, n + 64 + 2 * spacing + 1, peak_triple(m_high - 6000, flat[0], flat[1], 2.3))
         groups.append((label, g))
     return groups
 
 
-def build_windows(run, ctx, plan):
-    groups = window_groups(run.rng, ctx.num_pulse_gen)
-    run.hold_point()
-    initial_load(run, ctx, plan)
+def build_windows(run, context, plan):
+    groups = window_groups(run.rng, context.num_pulse_gen)
+    run.hold()
+    initial_load(run, context, plan)
     run.release()
     run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
     for label, samples in groups:
@@ -806,7 +816,7 @@ def build_windows(run, ctx, plan):
     run.drop_check()
 
 
-def build_gain_index(run, ctx, plan):
+def build_gain_index(run, context, plan):
     boundaries = [1, 2, 3, 15, 16, 64, 100, 127, 128, 200, 254, 255]
     samples = []
     for k in boundaries:
@@ -833,7 +843,7 @@ def build_gain_index(run, ctx, plan):
     # consecutive samples mix the three taps
     samples += [(128 * k, 64 * k - 1) for k in range(1, 200, 7)]
     compressed = gain_tables(compressed=True)
-    run.hold_point()
+    run.hold()
     if plan is None:
         run.tables.gain = [list(t) for t in compressed]
     else:
@@ -848,7 +858,7 @@ def build_gain_index(run, ctx, plan):
     run.append(samples[:24])
 
 
-def build_control(run, ctx, plan):
+def build_control(run, context, plan):
     rng = run.rng
     settings = [RUN_CTRL, 0, RUN_CTRL, RUN_CTRL | CTRL_DPD_BYPASS, RUN_CTRL, CTRL_MUTE | CTRL_CFR_EN,
                 RUN_CTRL, CTRL_MUTE | CTRL_CFR_EN | CTRL_DPD_BYPASS, CTRL_DPD_BYPASS, RUN_CTRL]
@@ -859,17 +869,26 @@ def build_control(run, ctx, plan):
             # unmuted traffic right after a muted stretch full of peaks starts without peaks
             samples[:70] = background(rng, 70)
         pieces.append(samples)
-    run.hold_point()
-    initial_load(run, ctx, plan)
+    quiet_before = background(rng, 80)
+    window = background(rng, 40)
+    muted_after = background(rng, 30)
+    run.hold()
+    initial_load(run, context, plan)
     run.release()
     for setting, samples in zip(settings, pieces):
         run.set_ctrl(setting)
         run.append(samples)
+
+    # MUTE landing between two valid samples, whose predistorter taps still hold data
+    run.set_ctrl(RUN_CTRL)
+    run.append(quiet_before)
+    run.mute_in_traffic(window, CTRL_MUTE | CTRL_CFR_EN)
+    run.append(muted_after)
     run.append([None] * DRAIN)
     run.drop_check()
 
 
-def fullscale_tables(n_gen):
+def fullscale_tables(generators):
     scale = [0] * 256
     for index in range(256):
         scale[index] = (4096 + 64 * index) & 0xFFFF
@@ -883,7 +902,7 @@ def fullscale_tables(n_gen):
     pattern = [(2047, -2048), (-2048, 2047), (1024, -1024), (-1024, 1024), (1, -1), (-1, 1), (0, 0),
                (2047, 2047), (-2048, -2048), (1024, 0), (0, 1024)]
     pulse = []
-    for generator in range(n_gen):
+    for generator in range(generators):
         words = []
         for word in range(256):
             hi, hq = pattern[(word + 3 * generator) % len(pattern)]
@@ -952,10 +971,10 @@ def fullscale_pieces(rng):
     return pieces
 
 
-def build_fullscale(run, ctx, plan):
-    scale, pulse, gains = fullscale_tables(ctx.num_pulse_gen)
+def build_fullscale(run, context, plan):
+    scale, pulse, gains = fullscale_tables(context.num_pulse_gen)
     pieces = fullscale_pieces(run.rng)
-    run.hold_point()
+    run.hold()
     run.write(ADDR_THRESHOLD, FULLSCALE_THRESHOLD)
     if plan is None:
         run.tables.scale = scale
@@ -979,9 +998,9 @@ def constant_magnitude(rng, count, level):
     return samples
 
 
-def build_tables(run, ctx, plan):
+def build_tables(run, context, plan):
     rng = run.rng
-    n_gen = ctx.num_pulse_gen
+    generators = context.num_pulse_gen
     level = 0.4
     hold_index = model.gain_index(*find_iq(int(level * level * (1 << 22)), 0.0))
     varied = background(rng, 240, rms=0.2, limit=0.9)
@@ -989,7 +1008,7 @@ def build_tables(run, ctx, plan):
     after = constant_magnitude(rng, 60, level)
     muted = background(rng, 160)
 
-    run.hold_point()
+    run.hold()
 
     # reset values
     for address in (ADDR_CTRL, ADDR_STATUS, ADDR_THRESHOLD, ADDR_DROP_COUNT, ADDR_BRIDGE_STATUS):
@@ -998,7 +1017,7 @@ def build_tables(run, ctx, plan):
     run.read(ADDR_BRIDGE_STATUS)
 
     # unlisted addresses and read-only registers
-    for address in (0x0005, 0x00FF, 0x0500, 0x0FFF, ADDR_PULSE + 0x100 * n_gen, 0x2000, 0x3FFE):
+    for address in (0x0005, 0x00FF, 0x0500, 0x0FFF, ADDR_PULSE + 0x100 * generators, 0x2000, 0x3FFE):
         run.write(address, rng.getrandbits(32))
         run.read(address)
     run.write(ADDR_ID, 0)
@@ -1009,7 +1028,7 @@ def build_tables(run, ctx, plan):
     run.read(ADDR_DROP_COUNT)
 
     # every table window, with walking index bits
-    windows = [ADDR_SCALE] + list(ADDR_GAIN) + [ADDR_PULSE + 0x100 * k for k in range(n_gen)]
+    windows = [ADDR_SCALE] + list(ADDR_GAIN) + [ADDR_PULSE + 0x100 * k for k in range(generators)]
     indices = [0, 1, 2, 4, 8, 16, 32, 64, 128, 255]
     written = [(ADDR_GAIN[1], 5), (ADDR_GAIN[2], 7)]
     for window, index in written:
@@ -1049,7 +1068,7 @@ def build_tables(run, ctx, plan):
     for tap in range(3):
         entries = range(256) if plan_gain is None else plan_gain[tap]
         for index in entries:
-            run.write(ADDR_GAIN[tap] + index, ctx.gain[tap][index])
+            run.write(ADDR_GAIN[tap] + index, context.gain[tap][index])
     run.release()
 
     # locked accesses in mid-traffic
@@ -1069,7 +1088,7 @@ def build_tables(run, ctx, plan):
     run.write(ADDR_GAIN[0] + hold_index, new_word)
     run.op(OP_ACK_AFTER, aux=last)
     run.append(muted)
-    run.hold_point()
+    run.hold()
     run.read(ADDR_GAIN[0] + hold_index)
     run.read(ADDR_GAIN[2] + 7)
     run.read(ADDR_STATUS)
@@ -1097,7 +1116,7 @@ def mid_pulse_traffic(rng, count):
 
 def restart(run, rng, count=300, first_quiet=0, ctrl=RUN_CTRL):
     """Check the registers after a reset, set THRESHOLD and CTRL, then traffic."""
-    run.hold_point()
+    run.hold()
     for address in (ADDR_CTRL, ADDR_THRESHOLD, ADDR_DROP_COUNT, ADDR_STATUS, ADDR_BRIDGE_STATUS):
         run.read(address)
     run.write(ADDR_BRIDGE_STATUS, model.BRIDGE_CORE_RESET_SEEN)
@@ -1112,10 +1131,10 @@ def restart(run, rng, count=300, first_quiet=0, ctrl=RUN_CTRL):
         run.append(reset_traffic(rng, count))
 
 
-def build_reset_core(run, ctx, plan):
+def build_reset_core(run, context, plan):
     rng = run.rng
-    run.hold_point()
-    initial_load(run, ctx, plan)
+    run.hold()
+    initial_load(run, context, plan)
     run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
     run.read(ADDR_BRIDGE_STATUS)
     run.release()
@@ -1133,7 +1152,8 @@ def build_reset_core(run, ctx, plan):
     run.append(mid_pulse_traffic(rng, 250))
 
     # in mid-pulse, status answered in reset, another access held
-    run.wait_sample(run.index() + 1)
+    # the bridge sees the reset through its clk_cfg synchronizer
+    run.wait_sample(run.index() + 16)
     run.read(ADDR_BRIDGE_STATUS, flags=F_IN_RESET,
              expect=model.BRIDGE_CORE_IN_RESET | model.BRIDGE_CORE_RESET_SEEN)
     run.read(ADDR_CTRL, flags=F_HELD, expect=CTRL_RESET)
@@ -1152,10 +1172,10 @@ def build_reset_core(run, ctx, plan):
     run.drop_check()
 
 
-def build_reset_cfg(run, ctx, plan):
+def build_reset_cfg(run, context, plan):
     rng = run.rng
-    run.hold_point()
-    initial_load(run, ctx, plan)
+    run.hold()
+    initial_load(run, context, plan)
     run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
     run.read(ADDR_BRIDGE_STATUS)
     run.release()
@@ -1183,14 +1203,26 @@ def build_reset_cfg(run, ctx, plan):
     run.read(ADDR_CTRL)
     run.read(ADDR_STATUS)
     run.read(ADDR_BRIDGE_STATUS)
+
+    # table access held by the drain after MUTE, cut by the reset
+    muted = CTRL_MUTE | CTRL_CFR_EN | CTRL_DPD_BYPASS
+    run.set_ctrl(muted)
+    run.write(ADDR_THRESHOLD, THRESHOLD, flags=F_ABORT)
+    run.append(reset_traffic(rng, 7, peaks=False))
+    run.cfg_reset(12, reset_traffic(rng, 120, peaks=False))
+    run.op(OP_WAIT_CFG_RELEASE, aux=run.cfg_releases)
+    run.read(ADDR_THRESHOLD)
+    run.read(ADDR_CTRL)
+    run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
+    run.append(reset_traffic(rng, 200))
     run.append([None] * DRAIN)
     run.drop_check()
 
 
-def build_reset_both(run, ctx, plan):
+def build_reset_both(run, context, plan):
     rng = run.rng
-    run.hold_point()
-    initial_load(run, ctx, plan)
+    run.hold()
+    initial_load(run, context, plan)
     run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
     run.release()
     run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
@@ -1212,6 +1244,43 @@ def build_reset_both(run, ctx, plan):
     run.op(OP_WAIT_CFG_RELEASE, aux=run.cfg_releases)
     run.read(ADDR_CTRL)
     restart(run, rng, 300, ctrl=RUN_CTRL | CTRL_DPD_BYPASS)
+    run.append([None] * DRAIN)
+    run.drop_check()
+
+
+def build_test_mode(run, context, plan):
+    """Functional traffic with test_mode set, where each reset pin drives its
+    domain without the synchronizer."""
+    rng = run.rng
+    run.meta_flags |= META_TEST_MODE
+    ctrl = RUN_CTRL | CTRL_DPD_BYPASS
+    run.hold()
+    initial_load(run, context, plan)
+    run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
+    run.read(ADDR_BRIDGE_STATUS)
+    run.release()
+    run.set_ctrl(ctrl)
+    run.append(mid_pulse_traffic(rng, 200))
+
+    run.wait_sample(run.index() - 1)
+    run.write(ADDR_THRESHOLD, 0x0ABCDE, flags=F_HELD, apply=False)
+    run.core_reset(24, reset_traffic(rng, 124, peaks=False),
+                   apply_after=lambda: run.regs.write(ADDR_THRESHOLD, 0x0ABCDE))
+    restart(run, rng, 200, ctrl=ctrl)
+
+    # the bridge sees the reset through its clk_cfg synchronizer
+    run.wait_sample(run.index() + 16)
+    run.read(ADDR_BRIDGE_STATUS, flags=F_IN_RESET,
+             expect=model.BRIDGE_CORE_IN_RESET | model.BRIDGE_CORE_RESET_SEEN)
+    run.core_reset(48, reset_traffic(rng, 148, peaks=False))
+    restart(run, rng, 200, ctrl=ctrl)
+
+    run.wait_sample(run.index() - 6)
+    run.write(ADDR_CTRL, ctrl, flags=F_ABORT)
+    run.cfg_reset(12, reset_traffic(rng, 200))
+    run.op(OP_WAIT_CFG_RELEASE, aux=run.cfg_releases)
+    run.read(ADDR_ID)
+    run.read(ADDR_BRIDGE_STATUS)
     run.append([None] * DRAIN)
     run.drop_check()
 
@@ -1282,14 +1351,15 @@ RUNS = [
     ("fullscale", build_fullscale, "Full-scale samples, saturation and rounding ties."),
     ("windows", build_windows, "Selector windows, ties, offsets at window edges, dispatch spacing."),
     ("gain_index", build_gain_index, "Predistorter index either side of magnitude boundaries."),
+    ("test_mode", build_test_mode, "Traffic and resets with test_mode set, synchronizers bypassed."),
 ]
 
 
 def build(name, num_pulse_gen):
-    ctx = Context(num_pulse_gen)
+    context = Context(num_pulse_gen)
     for number, (run_name, builder, summary) in enumerate(RUNS):
         if run_name == name:
-            return two_pass(builder, run_name, ctx, 1000 + number, summary)
+            return two_pass(builder, run_name, context, 1000 + number, summary)
     raise KeyError(name)
 
 
@@ -1303,7 +1373,7 @@ def report(run):
 
 
 def main():
-    parser = argparse.ArgumentParser(description=__doc__)
+    parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases.")
     parser.add_argument("--num-pulse-gen", type=int, default=4)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--only", nargs="*")
