@@ -19,21 +19,27 @@ module input_stage (
 );
 
     logic [31:0] pin_data;
+    logic        pin_valid;
+    logic        pin_reset;
 
-    // Pin register
+    // Pin register, with no logic ahead of it
     always_ff @(posedge clk) begin
-        pin_data <= s_axis_tdata;
+        pin_data  <= s_axis_tdata;
+        pin_valid <= s_axis_tvalid;
+        pin_reset <= rst;
     end
 
-    // Valid and control flags
+    // A sample captured at an edge inside the reset stays invalid, so the
+    // reset is registered beside the pins and applied after them
+    assign sample_valid = pin_valid & ~pin_reset;
+
+    // Control flags
     always_ff @(posedge clk) begin
         if (rst) begin
-            sample_valid      <= 1'b0;
             sample_mute       <= 1'b1;
             sample_cfr_enable <= 1'b0;
             sample_dpd_bypass <= 1'b1;
         end else begin
-            sample_valid      <= s_axis_tvalid;
             sample_mute       <= ctrl_mute;
             sample_cfr_enable <= ctrl_cfr_enable;
             sample_dpd_bypass <= ctrl_dpd_bypass;
