@@ -764,6 +764,16 @@ def window_groups(rng, generators):
     place(g, 25, peak_triple(m_high - 1, 90000, 60000, -2.4))
     groups.append(("smaller by one is ignored", g))
 
+    # m differing only in the low bits, bit 5 deciding the compare
+    m_low = m_high & ~63
+    for held, later, label in ((m_low + 31, m_low + 32, "greater by bit 5 alone replaces"),
+                               (m_low, m_low + 32, "greater by 32 replaces"),
+                               (m_low + 32, m_low + 1, "smaller with bit 5 clear is ignored")):
+        g = group()
+        place(g, 20, peak_triple(held, 60000, 90000, 0.4))
+        place(g, 24, peak_triple(later, 90000, 60000, -2.4))
+        groups.append((label, g))
+
     # plateaus and the strict threshold
     g = group()
     place(g, 20, peak_triple(m_high, 80000, 0, 1.5))
@@ -927,7 +937,36 @@ def fullscale_tables(generators):
 FULLSCALE_THRESHOLD = 1 << 18
 
 
-def fullscale_pieces(rng):
+OUTPUT_EDGE_TARGETS = [32752, 32755, 32759, 32760, 32767, 32768, 32769,
+                       -32752, -32759, -32760, -32761, -32767, -32768, -32769]
+
+
+def output_edge_sample(rng, gain, target, part):
+    """A sample whose tap-0 product alone rounds to target in I (part 0) or Q (part 1)."""
+    for _ in range(20000):
+        angle = rng.uniform(-math.pi, math.pi)
+        radius = rng.uniform(0.5, 0.99) * 32768
+        y = [int(radius * math.cos(angle)), int(radius * math.sin(angle))]
+        word = gain[model.gain_index(*y)]
+        gi, gq = signed(word, 16), signed(word >> 16, 16)
+        if abs(gi) < 1024:
+            continue
+        # I = gi yi - gq yq and Q = gi yq + gq yi, solved for y[part]
+        other = y[1 - part]
+        cross = gq * other if part == 0 else -gq * other
+        guess = int(round((target * 16384 + cross) / gi))
+        for value in range(guess - 2, guess + 3):
+            if not -32768 <= value <= 32767:
+                continue
+            y[part] = value
+            if gain[model.gain_index(*y)] != word:
+                continue
+            if model.rna(model.complex_product(word, *y)[part], 14) == target:
+                return tuple(y)
+    raise ValueError(f"no sample for output {target}")
+
+
+def fullscale_pieces(rng, gains):
     pieces = []
 
     # isolated full-scale peaks on the saturating scale entries
@@ -966,6 +1005,12 @@ def fullscale_pieces(rng):
          for _ in range(64)]
     g += [(rng.randrange(-9, 10), rng.randrange(-9, 10)) for _ in range(100)]
     g += [(-32768, -32768), (32767, 32767), (32767, -32768), (-32768, 32767)] * 4
+
+    # outputs either side of full scale, each sample followed by two zeros
+    g += [(0, 0), (0, 0)]
+    for part in (0, 1):
+        for target in OUTPUT_EDGE_TARGETS:
+            g += [output_edge_sample(rng, gains[0], target, part), (0, 0), (0, 0)]
     pieces.append((0, g))
     pieces.append((CTRL_CFR_EN, g[:150]))
     return pieces
@@ -973,7 +1018,7 @@ def fullscale_pieces(rng):
 
 def build_fullscale(run, context, plan):
     scale, pulse, gains = fullscale_tables(context.num_pulse_gen)
-    pieces = fullscale_pieces(run.rng)
+    pieces = fullscale_pieces(run.rng, gains)
     run.hold()
     run.write(ADDR_THRESHOLD, FULLSCALE_THRESHOLD)
     if plan is None:
@@ -1321,6 +1366,8 @@ def rounding_events(run):
             raw = model.rna(acc_i, 14)
             if raw != model.sat16(raw):
                 events.add("out sat +" if raw > 0 else "out sat -")
+            elif abs(raw) >= 32752:
+                events.add("out edge +" if raw > 0 else "out edge -")
         for job in result.jobs:
             words = tables.pulse[job["generator"]]
             for tap in range(64):
