@@ -3,7 +3,7 @@
 // ---------------------------------------------------------------------------
 
 module glarus_cfr #(
-  parameter int NUM_PULSE_GEN = 4
+  parameter int NUM_PULSE_GEN = 3
 ) (
   // Sample input, west
   input  logic [31:0] s_axis_tdata,

@@ -1421,7 +1421,7 @@ def report(run):
 
 def main():
     parser = argparse.ArgumentParser(description="Write the testbench cases into tests/cases.")
-    parser.add_argument("--num-pulse-gen", type=int, default=4)
+    parser.add_argument("--num-pulse-gen", type=int, default=3)
     parser.add_argument("--out", default=os.path.join(ROOT, "tests", "cases"))
     parser.add_argument("--only", nargs="*")
     parser.add_argument("--explain", nargs=2, metavar=("RUN", "SAMPLE"),
