@@ -1,0 +1,112 @@
+# ---------------------------------------------------------------------------
+# Makefile    Build targets of the Glarus-CFR block
+# ---------------------------------------------------------------------------
+
+FLOW_HOME   ?= /opt/orfs/flow
+BUILD       ?= build
+WORK        := $(abspath $(BUILD))/flow
+STAMPS      := $(WORK)/stamps
+RESULTS     := $(WORK)/results/asap7/glarus_cfr/base
+VIEWS       := $(BUILD)/glarus_cfr
+NUM_CORES   := 8
+
+SHELL       := /bin/bash
+
+# ---------------------------------------------------------------------------
+# Cell choice
+# ---------------------------------------------------------------------------
+
+# The platform overwrites DONT_USE_CELLS, so it is set here. DFFHQx4 has no
+# scan twin, which leaves every register on DFFHQN for the SDFH swap. RVT
+# serves only the kit cells that the RTL instantiates.
+DONT_USE       := *x1p*_ASAP7* *xp*_ASAP7* DFFHQx4_ASAP7* *_ASAP7_75t_R
+
+# Synthesis maps to LVT alone. SLVT is left to timing repair, which keeps it
+# on the critical paths and under the cap of 28% of cells.
+SYNTH_DONT_USE := $(DONT_USE) *_ASAP7_75t_SL
+
+ORFS_BASE   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
+              DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) NUM_CORES=$(NUM_CORES)
+ORFS_SYNTH  = $(ORFS_BASE) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
+ORFS        = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
+
+.PHONY: all synth floorplan place place-report unit-cells outline check-floorplan clean
+all: place
+
+# ---------------------------------------------------------------------------
+# Stage inputs
+# ---------------------------------------------------------------------------
+
+# A stage runs again when the hash of its inputs changes: the previous
+# stage's hash, the content of its files and the values of its settings.
+SYNTH_VARS      = VERILOG_FILES SDC_FILE CORNER ASAP7_USE_VT ADDER_MAP_FILE SYNTH_ARGS \
+                  ABC_CLOCK_PERIOD_IN_PS ABC_AREA DONT_USE_CELLS LIB_FILES \
+                  SYNTH_HIERARCHICAL SYNTH_MINIMUM_KEEP_SIZE SYNTH_HDL_FRONTEND
+SYNTH_FILES     = $$($(ORFS) print-VERILOG_FILES | sed 's/^[^:]*://') \
+                  flow/glarus_cfr_flow.sdc constraints/glarus_cfr_func.sdc flow/synth_units.tcl
+FLOORPLAN_VARS  = DONT_USE_CELLS DIE_AREA CORE_AREA FOOTPRINT_TCL POST_FLOORPLAN_TCL PDN_TCL \
+                  MACRO_ROWS_HALO_X MACRO_ROWS_HALO_Y TAPCELL_TCL ADDITIONAL_LEFS \
+                  CORNERS SLOW_LIB_FILES FAST_LIB_FILES
+FLOORPLAN_FILES = flow/floorplan.py flow/floorplan.tcl flow/scan_flops.tcl flow/pdn.tcl
+PLACE_VARS      = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
+                  CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
+                  PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL
+PLACE_FILES     = flow/scan_chains.tcl flow/place_repair.tcl
+
+# $(call stage,NAME,PREVIOUS,FLOW,VARS,FILES,TARGETS)
+define stage
+	@mkdir -p $(STAMPS)
+	@hash=$$( { cat $(STAMPS)/$(2) 2>/dev/null; \
+	            $(3) $(addprefix print-,$(4)); \
+	            for file in $(5); do echo "$$file"; cat "$$file"; done; } | sha256sum | cut -c1-16 ); \
+	if [ "$$(cat $(STAMPS)/$(1) 2>/dev/null)" = "$$hash" ]; then \
+	  echo "$(1): inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/$(1); \
+	  $(3) $(6) && echo $$hash > $(STAMPS)/$(1); \
+	fi
+endef
+
+# ---------------------------------------------------------------------------
+# Flow stages
+# ---------------------------------------------------------------------------
+
+synth:
+	$(call stage,synth,,$(ORFS_SYNTH),$(SYNTH_VARS),$(SYNTH_FILES),clean_synth synth)
+	@mkdir -p $(VIEWS)
+	cp $(RESULTS)/1_2_yosys.v $(VIEWS)/synth.v
+
+floorplan: synth
+	$(call stage,floorplan,synth,$(ORFS),$(FLOORPLAN_VARS),$(FLOORPLAN_FILES),do-floorplan)
+
+place: floorplan
+	$(call stage,place,floorplan,$(ORFS),$(PLACE_VARS),$(PLACE_FILES),do-place)
+	cp $(RESULTS)/3_place.odb $(VIEWS)/placed.odb
+
+# ---------------------------------------------------------------------------
+# Reports
+# ---------------------------------------------------------------------------
+
+# Cells of each unit at synthesis, which keeps the units' hierarchy.
+unit-cells:
+	mkdir -p $(BUILD)/reports
+	python3 scripts/unit_cells.py $(WORK)/reports/asap7/glarus_cfr/base/synth_stat.txt \
+	  | tee $(BUILD)/reports/unit_cells.txt
+
+# Outline for 53% utilization from the synthesized netlist.
+outline:
+	mkdir -p $(BUILD)/reports
+	openroad -python -exit flow/floorplan.py outline $(RESULTS)/1_synth.odb \
+	  | grep -E '^(#|export)' | tee $(BUILD)/reports/outline.txt
+
+# Placed functional timing at SS and a picture of the placement.
+place-report:
+	mkdir -p $(BUILD)/reports
+	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl \
+	  RUN_LOG_NAME_STEM=report_placed REPORT_DIR=$(abspath $(BUILD))/reports OR_ARGS=-gui
+
+check-floorplan:
+	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk
+
+clean:
+	rm -rf $(WORK)
