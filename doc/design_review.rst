@@ -113,14 +113,27 @@ The findings are listed in the following table.
      - Equal thirds of the width put 62% and 61% of the east and middle
        sections under cells and macros, and 34% of the west.
      - medium
-     - Section widths follow cell area, 22%, 38% and 40% from west to east.
-     - Section densities from the floorplan check at the first placement.
+     - Section widths follow cell area. With three generators and the
+       synthesized areas the shares are 20%, 35% and 45% from west to east.
+     - Floorplan check at the first placement: 53.3%, 53.0% and 52.5%.
    * - DR-11
      - After stitching, scan_out is driven by a chain's last flip-flop in
        func mode with no budget or exception, so 32 ports were unconstrained.
      - medium
-     - In func mode scan_en's case analysis holds the scan inputs off, and
-       scan_out has a false path with that reason. Scan ports are timed in
-       shift mode only.
+     - In func mode the scan inputs and scan_out have false paths with
+       their reasons. Case analysis on scan_en alone does not remove the scan
+       input paths, because the scan flip-flop's scan-input arc is
+       unconditional. Scan ports are timed in shift mode only.
      - ``signoff run --early`` in both modes, checks constrained, sdc and
        exceptions.
+
+3. Changes after the review
+===========================
+
+Three changes were made to the reviewed plan after the first synthesis and
+placement. They have not been through the same independent review yet.
+
+* ``NUM_PULSE_GEN`` is 3, which the requirements allow, because the first
+  synthesis count was 70,336 cells with four generators.
+* The section widths are 20%, 35% and 45%, for the reason in DR-10.
+* The scan inputs have a false path in func mode, for the reason in DR-11.

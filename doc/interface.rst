@@ -56,9 +56,19 @@ cfg_ack, and is then a new transfer. Transfers are performed one at a time in
 the order issued.
 
 The bridge passes the request to clk_core with a four-phase handshake through
-two-stage synchronizers and returns the response the same way. A register
-transfer takes about 4 clk_cfg cycles and 6 clk_core cycles. A table-set
-access can be held longer (section 5).
+two-stage synchronizers and returns the response the same way. The transfer
+times are given in the following table, from the edge that samples cfg_req
+to the edge that samples cfg_ack. A table-set access can be held longer
+(section 6).
+
+=============================  ==============  =====================
+Access                         clk_cfg cycles  clk_core cycles used
+=============================  ==============  =====================
+BRIDGE_STATUS                  2               none
+Register                       5               4
+Table, not held                6               6
+Back to back, cfg_req held     7 each
+=============================  ==============  =====================
 
 4. Register map
 ===============
@@ -102,7 +112,10 @@ BRIDGE_STATUS   1       CORE_RESET_SEEN  1        sticky, set by every clk_core 
 ==============  ======  ===============  =======  ==============================================
 
 Unused bits read 0. Registers have no read side effects. W1C bits are
-cleared by writing 1.
+cleared by writing 1. CORE_IN_RESET follows rst_core_n through a clk_cfg
+synchronizer, so it rises up to 3 clk_cfg cycles after the pin falls and
+falls up to 5 clk_cfg cycles after the pin rises. A PULSEk window with k of
+NUM_PULSE_GEN or more is an unlisted address.
 
 5. Table words
 ==============
@@ -140,3 +153,10 @@ Access in the first cycle after clk_cfg reset      performed normally
 STATUS write and a new TABLE_LOCKED event          the event wins
 DROP_COUNT write and an uncancelled peak, cycle    the write wins, count 0
 =================================================  =========================================
+
+Note 1: a write that the core has already performed can still be
+acknowledged if rst_core_n falls less than about 2 clk_cfg cycles before the
+edge that samples cfg_ack, because the bridge sees the reset only through its
+synchronizer. The write's effect is then lost with the reset. Software that
+resets the core must therefore wait for BRIDGE_STATUS.CORE_IN_RESET to clear
+and rewrite CTRL, which the reset returns to its reset value in any case.

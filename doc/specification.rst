@@ -19,7 +19,8 @@ register port on ``clk_cfg`` while the carrier is muted.
 
 The block is hardened flat on ASAP7 as the single level ``glarus_cfr``. It
 runs at 1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C) with 5% on-chip
-variation, holds nine SRAM macros and about 52,000 standard cells.
+variation, and holds eight SRAM macros and about 62,000 standard cells.
+``NUM_PULSE_GEN`` was set to 3 from the first synthesis (section 7.1).
 
 The main figures are listed in the following table.
 
@@ -30,10 +31,10 @@ Throughput                      1 sample per ``clk_core`` cycle
 Peaks cancelled                 up to ``NUM_PULSE_GEN`` in any 64 samples
 Latency, input to output        74 ``clk_core`` cycles, constant
 Sample format                   complex, signed Q1.15 (I and Q)
-Pulse generators                ``NUM_PULSE_GEN`` = 4 (3 to 5 accepted)
+Pulse generators                ``NUM_PULSE_GEN`` = 3 (3 to 5 accepted)
 Pulse length                    64 taps, 4 quarter-sample phases
 Predistorter                    3 taps, complex Q2.14 gains, 256 entries
-SRAMs                           8 x fakeram7_256x32, 1 x fakeregfile_64x64
+SRAMs                           7 x fakeram7_256x32, 1 x fakeregfile_64x64
 ==============================  ==========================================
 
 2. Number formats and arithmetic
@@ -92,7 +93,7 @@ DPD_BYPASS of the CTRL register (section 5 of the interface specification)
 are registered beside the sample and travel with it to the output. The
 sample's data is::
 
-    valid[n] = s_axis_tvalid (registered), 0 while clk_core's domain is in reset
+    valid[n] = s_axis_tvalid (registered), 0 if captured while clk_core's domain is in reset
     xi[n]    = valid[n] ? tdata[15:0]  : 0
     xq[n]    = valid[n] ? tdata[31:16] : 0
 
@@ -150,8 +151,8 @@ A pulse therefore never starts earlier than its detected sample allows.
 3.4 Coefficient unit
 --------------------
 
-The coefficient unit computes c = (1 - T/|x|) x for every sample above the
-threshold from the scale table, which is indexed by m::
+The coefficient unit computes c = (1 - T/|x|) x for every eligible sample
+above the threshold from the scale table, which is indexed by m::
 
     idx  = m[n] >= 2^23 ? 255 : m[n][22:15]
     frac = m[n] >= 2^23 ? 255 : m[n][14:7]
@@ -278,7 +279,9 @@ Predistorter result                       73     12
 Output register                           74     1
 ========================================  =====  ==========================
 
-Tap t of the pulse with base b leaves its generator in cycle b - 32 + t + 58,
+The first tap is at w + 26 for a base at window position 0, and in general
+tap 0 of the pulse with base b reaches the canceller in cycle b + 26. Tap t
+leaves its generator in cycle b - 32 + t + 58,
 together with the delayed sample s = b - 32 + t. The delay line therefore
 holds the main path for about 58 cycles in the 128-sample delay RAM. The
 limit is 80 cycles. Every extra stage on the peak path adds one cycle to the
@@ -307,7 +310,8 @@ set. They can be written and read only while CTRL.MUTE is 1:
   A table-set read with MUTE at 0 returns 0. Both are acknowledged at once.
 * With MUTE at 1, a table-set access is held (no acknowledge) until every
   sample that entered with MUTE at 0 has left the output register. The core
-  counts 75 cycles from the last such sample.
+  counts 75 cycles from the last such sample, so the first table RAM access
+  comes 76 to 77 cycles after that sample was in the input register.
 
 Each table RAM is single-port. A table access takes its port for one cycle
 ahead of the data path's read. Because only muted samples are in flight
@@ -377,3 +381,94 @@ The block has two sign-off modes, func (test_mode 0, scan_en 0) and shift
 (test_mode 1, scan_en 1, both clocks at 10 ns). Every flip-flop except the
 reset synchronizers is a scan flip-flop, in 16 chains, 15 on clk_core and one
 on clk_cfg.
+
+7. Size and floorplan
+=====================
+
+7.1 Cell count and generator count
+----------------------------------
+
+The first full synthesis, with four generators, gave 70,336 cells against
+the requirements' estimate of 52,000. The counts per unit are given in the
+following table, for the three generators chosen.
+
+======================================  ======  ========  =====
+Unit                                    Cells   Estimate  Ratio
+======================================  ======  ========  =====
+Pulse generators (3) and canceller      19,484  18,000    1.08
+Predistorter                            28,533  22,000    1.30
+Detector, selector and dispatch          5,434   6,000    0.91
+Coefficient unit                         6,156   4,500    1.37
+Register port and control                2,339   1,500    1.56
+Total                                   61,946  52,000    1.19
+======================================  ======  ========  =====
+
+A generator costs 6,193 cells, so three, four and five generators give about
+62,000, 68,000 and 74,000 cells. Three is nearest to the estimate and was
+chosen. Every multiplier is built from registered partial products of at most
+16 x 8 bits, which trial synthesis needed for 889 ps at SS, and this is most
+of the excess in the predistorter and the coefficient unit.
+
+7.2 Outline
+-----------
+
+The outline is sized for 53% utilization of standard cells and macros over
+the core at the first synthesis with three generators: 7,736 um2 of cells and
+2,692 um2 of macros (seven 351.1 um2 RAMs and one 229.3 um2 RAM) need
+19,680 um2. With a 2:1 aspect ratio on the 0.27 um placement grid the sizes
+are as given in the following table.
+
+===========  ===========  ==========  ===========
+Outline      Width (um)   Height      Area (um2)
+===========  ===========  ==========  ===========
+Die          203.04       103.68      21,051
+Core         198.72       99.36       19,745
+===========  ===========  ==========  ===========
+
+Utilization is 52.8% at synthesis and 57.2% after placement with scan
+flip-flops and repair.
+
+7.3 Macro placement
+-------------------
+
+The macros are 42 um tall (the delay RAM 28 um), and two facing each other
+across the 99.36 um core would leave 15 um between them. Each macro therefore
+stands flush with the north or the south core edge, and no north and south
+macro overlap in x, so at least 57 um of height stays free for logic in every
+column. The RAM pins are all on one side, on M4. R0 puts them on the west
+side and MY on the east side, and each RAM faces the logic that uses it.
+
+The core is divided by cell and RAM area into a west section (input stage,
+detector, coefficient unit, selector and dispatch) of 20% of the width, a
+middle section (generators, pulse RAMs, delay line and canceller) of 35%, and
+an east section (predistorter, gain RAMs and output stage) of 45%. This gives
+each section about 53% density. From west to east the macros are the delay
+RAM (south), the scale RAM (north), the three pulse RAMs alternating north
+and south, and the three gain RAMs alternating north and south. The sample
+input pins sit at the middle of the west edge, the output pins at the middle
+of the east edge, and the north pins in the gaps between the north macros.
+
+7.4 Power grid
+--------------
+
+The grid has M1 rails, M5 and M6 straps over the whole core that also cross
+the RAMs' M4 supply pins, and M7, M8 and M9 straps, with the block's supply
+pins on M9. Signals use M2 to M7, and M8 and M9 carry only power. The static
+drop limit is 3% per rail (19 mV at the SS corner's 0.63 V). The RAMs add
+2.0 mW each and the delay RAM 2.5 mW, 16.5 mW in all.
+
+8. Test
+=======
+
+Every flip-flop except the reset synchronizers is a scan flip-flop (SDFH,
+which has only an inverting output, so the chains invert). There are 16
+chains, stitched by location after global placement: 15 on clk_core of 332
+to 333 flip-flops, and one on clk_cfg of 138 (scan_in[15] and scan_out[15]).
+No chain ends on a synchronizer's first stage. The clock gates are ICG cells
+behind a wrapper whose test enable is scan_en, and no gate drives a RAM
+clock.
+
+In func mode the scan inputs and outputs carry no data. The scan inputs have
+a false path, because the scan flip-flop's scan-input timing arc is not
+conditioned on scan_en, so case analysis alone does not remove those paths.
+scan_out has a false path with the same reason. Both are timed in shift mode.
