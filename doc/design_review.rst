@@ -38,7 +38,7 @@ The findings are listed in the following table.
      - The centre is base - phase/4 with base n or n + 1, so a pulse never
        starts early. The position is 4 bits (0 to 8), the held state 62
        bits, and the free test compares bases.
-     - Model tests of the five offsets. Bench run ``boundaries``: d = -1/2
+     - Model tests of the five offsets. Bench run ``windows``: d = -1/2
        and +1/2 at positions 0 and 7, peaks 64 samples apart on a full set
        of generators.
    * - DR-2
@@ -49,7 +49,7 @@ The findings are listed in the following table.
      - Compare 4|a| with b2 and 3 b2, b2 being the negated second difference,
        ties away from zero.
      - Model test sweeping d across every decision point. Bench run
-       ``boundaries`` on each side of 1/8 and 3/8.
+       ``windows`` on each side of 1/8 and 3/8.
    * - DR-3
      - The gain tables were indexed by squared magnitude, so I = 0.5, Q = 0
        read entry 64 instead of 128.

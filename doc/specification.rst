@@ -451,11 +451,27 @@ of the east edge, and the north pins in the gaps between the north macros.
 7.4 Power grid
 --------------
 
-The grid has M1 rails, M5 and M6 straps over the whole core that also cross
-the RAMs' M4 supply pins, and M7, M8 and M9 straps, with the block's supply
-pins on M9. Signals use M2 to M7, and M8 and M9 carry only power. The static
-drop limit is 3% per rail (19 mV at the SS corner's 0.63 V). The RAMs add
-2.0 mW each and the delay RAM 2.5 mW, 16.5 mW in all.
+The grid has M1 and M2 rails, M5 and M6 straps over the whole core that also
+cross the RAMs' M4 supply pins, and M7, M8 and M9 straps, with the block's
+supply pins on M9. Signals use M2 to M7, and M8 and M9 carry only power. The
+straps are given in the following table, each layer with one VDD and one VSS
+strap per pitch.
+
+=======  ==========  ============  ==========  ===========
+Layer    Direction   Width (um)    Pitch (um)  Use
+=======  ==========  ============  ==========  ===========
+M1, M2   horizontal  0.018         0.54        cell rails
+M5       vertical    0.120         5.40        RAM M4 pins
+M6       horizontal  0.288         5.40
+M7       vertical    0.544         10.80
+M8       horizontal  1.600         21.60
+M9       vertical    1.600         21.60       block pins
+=======  ==========  ============  ==========  ===========
+
+The static drop limit is 3% per rail, 21 mV at 0.7 V. The RAMs add 2.0 mW each
+and the delay RAM 2.5 mW, 16.5 mW in all, and the logic was estimated at 25 to
+40 mW at TT, so 60 to 80 mA flows on each rail. The drop is taken from the
+sign-off run's power and IR checks, fed at the M9 block pins.
 
 8. Test
 =======
