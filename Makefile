@@ -30,8 +30,9 @@ ORFS_BASE   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SYNTH  = $(ORFS_BASE) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 ORFS        = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place place-report unit-cells outline check-floorplan clean
-all: place
+.PHONY: all synth floorplan place cts grt route finish signoff own-checks
+.PHONY: place-report unit-cells outline check-floorplan clean
+all: finish
 
 # ---------------------------------------------------------------------------
 # Stage inputs
@@ -52,6 +53,15 @@ PLACE_VARS      = PLACE_DENSITY GPL_TIMING_DRIVEN GPL_ROUTABILITY_DRIVEN \
                   CELL_PAD_IN_SITES_GLOBAL_PLACEMENT CELL_PAD_IN_SITES_DETAIL_PLACEMENT \
                   PRE_GLOBAL_PLACE_TCL POST_GLOBAL_PLACE_TCL PRE_RESIZE_TCL POST_RESIZE_TCL
 PLACE_FILES     = flow/scan_chains.tcl flow/place_repair.tcl
+CTS_VARS        = CTS_BUF_LIST CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_CTS_TCL \
+                  TIMING_SDC_FILE HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+CTS_FILES       = flow/cts_prepare.tcl flow/cts_repair.tcl flow/glarus_cfr_flow.sdc \
+                  constraints/glarus_cfr_func.sdc
+GRT_VARS        = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
+                  PRE_GLOBAL_ROUTE_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+ROUTE_VARS      = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION FILL_CELLS
+FINISH_VARS     = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
+FINISH_FILES    = flow/final_prepare.tcl flow/final_swaps.tcl flow/final_timing.tcl
 
 # $(call stage,NAME,PREVIOUS,FLOW,VARS,FILES,TARGETS)
 define stage
@@ -83,6 +93,29 @@ place: floorplan
 	$(call stage,place,floorplan,$(ORFS),$(PLACE_VARS),$(PLACE_FILES),do-place)
 	cp $(RESULTS)/3_place.odb $(VIEWS)/placed.odb
 
+cts: place
+	$(call stage,cts,place,$(ORFS),$(CTS_VARS),$(CTS_FILES),do-cts)
+
+grt: cts
+	$(call stage,grt,cts,$(ORFS),$(GRT_VARS),,do-5_1_grt)
+
+route: grt
+	$(call stage,route,grt,$(ORFS),$(ROUTE_VARS),,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)
+
+finish: route
+	$(call stage,finish,route,$(ORFS),$(FINISH_VARS),$(FINISH_FILES),do-finish do-gds)
+	cp $(RESULTS)/6_final.odb $(VIEWS)/final.odb
+	cp $(RESULTS)/6_final.gds $(VIEWS)/final.gds
+
+# ---------------------------------------------------------------------------
+# Sign-off
+# ---------------------------------------------------------------------------
+
+# The whole build to GDS, the sign-off command and the project's own checks
+signoff: finish
+	signoff run signoff/glarus_cfr.toml -j $(NUM_CORES) --out $(BUILD)/signoff/glarus_cfr
+	$(MAKE) --no-print-directory own-checks
+
 # ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
@@ -110,3 +143,51 @@ check-floorplan:
 
 clean:
 	rm -rf $(WORK)
+
+# ---------------------------------------------------------------------------
+# Own checks
+# ---------------------------------------------------------------------------
+
+# The final database once it exists, else the placed one.
+OWN_ODB      ?= $(firstword $(wildcard $(VIEWS)/final.odb) $(VIEWS)/placed.odb)
+OWN_SPEF     ?=
+OWN_DIR      := $(BUILD)/own_checks
+OWN_NETLIST  := $(OWN_DIR)/$(basename $(notdir $(OWN_ODB))).v
+CELL_MODELS  := $(OWN_DIR)/asap7_cells.v
+OWN_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
+OWN_CHECKS   := scan-shift clock-tree cell-mix netlist-latency reset-xcheck
+
+.PHONY: $(OWN_CHECKS)
+
+# Every check runs, and the target fails at the end if any of them failed.
+own-checks:
+	@failed=""; \
+	for check in $(OWN_CHECKS); do \
+	  $(MAKE) --no-print-directory $$check || failed="$$failed $$check"; \
+	done; \
+	if [ -n "$$failed" ]; then echo "OWN CHECKS FAIL:$$failed ($(OWN_ODB))"; exit 1; fi; \
+	echo "OWN CHECKS PASS ($(OWN_ODB))"
+
+$(CELL_MODELS): scripts/cell_models.py
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/cell_models.py $@
+
+$(OWN_NETLIST): $(OWN_ODB) scripts/write_netlist.tcl
+	mkdir -p $(OWN_DIR)
+	DATABASE=$(OWN_ODB) NETLIST=$@ $(OWN_OPENROAD) scripts/write_netlist.tcl
+
+scan-shift: $(OWN_NETLIST) $(CELL_MODELS)
+	python3 scripts/scan_shift.py $(OWN_ODB) $(OWN_NETLIST) $(CELL_MODELS) $(OWN_DIR)/scan_shift
+
+clock-tree:
+	mkdir -p $(OWN_DIR)
+	DATABASE=$(OWN_ODB) SPEF=$(OWN_SPEF) WORK_DIR=$(abspath $(OWN_DIR)) PROJECT_ROOT=$(CURDIR) \
+	  FLOW_HOME=$(FLOW_HOME) $(OWN_OPENROAD) scripts/clock_tree.tcl
+
+cell-mix:
+	DATABASE=$(OWN_ODB) $(OWN_OPENROAD) scripts/cell_mix.tcl
+
+netlist-latency: $(OWN_NETLIST) $(CELL_MODELS)
+	python3 scripts/netlist_latency.py $(VIEWS)/synth.v $(OWN_NETLIST) $(CELL_MODELS) $(OWN_DIR)/latency
+
+reset-xcheck:
+	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh

@@ -80,8 +80,33 @@ export POST_GLOBAL_PLACE_TCL   = $(FLOW_DIR)/scan_chains.tcl
 export POST_RESIZE_TCL         = $(FLOW_DIR)/place_repair.tcl
 
 # ---------------------------------------------------------------------------
+# Clock tree
+# ---------------------------------------------------------------------------
+
+export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+export PRE_CTS_TCL             = $(FLOW_DIR)/cts_prepare.tcl
+
+# Timing is repaired in POST_CTS_TCL, once the port budgets have been set
+# again against the built tree.
+export SKIP_CTS_REPAIR_TIMING  = 1
+export POST_CTS_TCL            = $(FLOW_DIR)/cts_repair.tcl
+export TIMING_SDC_FILE         = $(FLOW_DIR)/glarus_cfr_flow.sdc
+
+# Hold is repaired at both corners with a margin for flat timing at the SoC
+# and for the difference between the flow's and sign-off's extraction.
+export HOLD_SLACK_MARGIN       = 10
+export SETUP_SLACK_MARGIN      = 0
+
+# ---------------------------------------------------------------------------
 # Routing
 # ---------------------------------------------------------------------------
 
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
+
+# ---------------------------------------------------------------------------
+# Final report
+# ---------------------------------------------------------------------------
+
+export PRE_FINAL_REPORT_TCL    = $(FLOW_DIR)/final_prepare.tcl
+export POST_FINAL_REPORT_TCL   = $(FLOW_DIR)/final_timing.tcl

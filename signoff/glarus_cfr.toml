@@ -12,6 +12,14 @@ odb   = "build/glarus_cfr/final.odb"
 gds   = "build/glarus_cfr/final.gds"
 
 # ---------------------------------------------------------------------------
+# Frozen outline
+# ---------------------------------------------------------------------------
+
+[[goal]]
+figure = "die_area_um2"
+max    = 21051.2
+
+# ---------------------------------------------------------------------------
 # Modes
 # ---------------------------------------------------------------------------
 
@@ -74,11 +82,6 @@ reason = "test_mode bypasses the reset synchronizers, so the pins drive the rese
 scheme = "synchroniser"
 from   = ["u_cfg_bridge.request", "u_reg_file.response"]
 reason = "four-phase handshake levels of the register bridge"
-
-[[crossing]]
-scheme = "synchroniser"
-from   = ["u_cfg_bridge.u_core_reset_monitor.rst"]
-reason = "clk_core reset state seen by the bridge, asserted asynchronously by rst_core_n"
 
 [[crossing]]
 scheme = "qualified"

@@ -1,0 +1,36 @@
+# ---------------------------------------------------------------------------
+# cts_prepare.tcl    Clock wire estimate and RAM clock pins
+# ---------------------------------------------------------------------------
+
+# The platform estimates clock wires at 51 ohm/um. The tree is routed on M4
+# and above, so it is estimated as M5 (19 ohm/um).
+set_wire_rc -clock -layer M5
+
+# ---------------------------------------------------------------------------
+# RAM clock pins off the tree builder
+# ---------------------------------------------------------------------------
+
+# The tree builder gives macro sinks a tree of their own, balanced apart from
+# the registers. The RAM clock pins are taken off clk_core here and join the
+# register tree after it is built (cts_repair.tcl).
+set block [ord::get_db_block]
+set clock_net [[$block findBTerm clk_core] getNet]
+set ::ram_clock_pins {}
+
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set pins {}
+  foreach iterm [$inst getITerms] {
+    if {[$iterm getNet] eq $clock_net} {
+      lappend pins [[$iterm getMTerm] getName]
+      $iterm disconnect
+    }
+  }
+  if {[llength $pins] == 0} {
+    error "cts_prepare: [$inst getName] has no clock pin on clk_core"
+  }
+  lappend ::ram_clock_pins [list [$inst getName] $pins]
+}
+puts "cts_prepare: [llength $::ram_clock_pins] RAMs taken off clk_core"

@@ -1,0 +1,185 @@
+# ---------------------------------------------------------------------------
+# cts_repair.tcl    RAM clocks, constraints and repair after the tree
+# ---------------------------------------------------------------------------
+
+set block [ord::get_db_block]
+set microns [$block getDbUnitsPerMicron]
+
+# The clock port above a net, through tree buffers only
+proc clock_source {net} {
+  for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]]} {
+      return ""
+    }
+    set net [[$driver findITerm A] getNet]
+  }
+  return ""
+}
+
+# ---------------------------------------------------------------------------
+# Leaf buffers of the ungated clk_core tree
+# ---------------------------------------------------------------------------
+
+set leaves {}
+set seen {}
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set net [[$inst findITerm CLK] getNet]
+  if {[dict exists $seen [$net getName]]} {
+    continue
+  }
+  dict set seen [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm isOutputSignal] && [clock_source $net] eq "clk_core"} {
+      lappend leaves [$iterm getInst]
+    }
+  }
+}
+if {[llength $leaves] == 0} {
+  error "cts_repair: no leaf buffer found on the clk_core tree"
+}
+
+# ---------------------------------------------------------------------------
+# RAM clocks on the register tree
+# ---------------------------------------------------------------------------
+
+# Each RAM gets a buffer of its own beside its clock pin, fed from the input
+# of the nearest leaf buffer, so that it is clocked with the registers near
+# it and loads no leaf net with a 25 fF macro pin.
+set count 0
+foreach entry $::ram_clock_pins {
+  lassign $entry name pins
+  set ram [$block findInst $name]
+  set pin_box [[$ram findITerm [lindex $pins 0]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set nearest "NULL"
+  set best 0
+  foreach leaf $leaves {
+    lassign [$leaf getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if {$nearest eq "NULL" || $distance < $best} {
+      set nearest $leaf
+      set best $distance
+    }
+  }
+
+  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_ram_$count]
+  set net [odb::dbNet_create $block clknet_ram_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$ram findITerm $pin] connect $net
+  }
+
+  # Beside the macro's halo on its pin side
+  set ram_box [$ram getBBox]
+  set width [[$nearest getMaster] getWidth]
+  if {$pin_x < ([$ram_box xMin] + [$ram_box xMax]) / 2} {
+    set x [expr {[$ram_box xMin] - 3 * $microns - $width}]
+  } else {
+    set x [expr {[$ram_box xMax] + 3 * $microns}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  puts "cts_repair: $name ($pins) on [$buffer getName], beside [$nearest getName], [expr {$best / $microns}] um away"
+  incr count
+}
+
+# ---------------------------------------------------------------------------
+# Scan port buffers
+# ---------------------------------------------------------------------------
+
+# The chains are stitched after the stock port buffering, so the scan ports
+# meet flip-flops and functional logic directly. Each gets a buffer.
+set port_buffer [[ord::get_db] findMaster BUFx2_ASAP7_75t_L]
+foreach bterm [$block getBTerms] {
+  if {![string match scan_* [$bterm getName]]} {
+    continue
+  }
+  set net [$bterm getNet]
+  set buffered 1
+  foreach iterm [$net getITerms] {
+    if {![string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set buffered 0
+    }
+  }
+  if {$buffered} {
+    continue
+  }
+
+  # The port keeps a net of its own name, since a netlist joins the two by name.
+  set name [string trim [regsub -all {\W+} [$bterm getName] _] _]
+  $net rename ${name}_buffered
+  set port_net [odb::dbNet_create $block [$bterm getName]]
+  set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
+  $bterm disconnect
+  $bterm connect $port_net
+  if {[$bterm getIoType] eq "INPUT"} {
+    [$buffer findITerm A] connect $port_net
+    [$buffer findITerm Y] connect $net
+  } else {
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm Y] connect $port_net
+  }
+  set core [$block getCoreArea]
+  set pin_box [$bterm getBBox]
+  set x [expr {max([$core xMin], min([$pin_box xMin], [$core xMax] - 2 * $microns))}]
+  set y [expr {max([$core yMin], min([$pin_box yMin], [$core yMax] - $microns))}]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+}
+
+# ---------------------------------------------------------------------------
+# Constraints against the built tree
+# ---------------------------------------------------------------------------
+
+# SDC_FILE is gone by this stage, and the port budgets count from the mean
+# register arrival, which only the built tree gives.
+set ::clock_tree_built 1
+source $::env(TIMING_SDC_FILE)
+
+# The functional SDC drops every path from scan_in, while shift mode times
+# their hold against the same mean arrival. The hold check is restored here
+# so that the flow repairs it.
+unset_path_exceptions -from [get_ports {scan_in[*]}]
+set_false_path -setup -from [get_ports {scan_in[*]}]
+
+# ---------------------------------------------------------------------------
+# Setup and hold repair
+# ---------------------------------------------------------------------------
+
+estimate_parasitics -placement
+repair_timing_helper
+
+detailed_placement
+check_placement -verbose
+estimate_parasitics -placement
+
+# ---------------------------------------------------------------------------
+# Figures
+# ---------------------------------------------------------------------------
+
+report_design_area
+report_worst_slack -max -digits 1
+report_worst_slack -min -digits 1
+report_tns -digits 1
+foreach corner {slow fast} {
+  report_clock_skew -setup -scenes $corner -digits 1
+  report_clock_skew -hold -scenes $corner -digits 1
+}
