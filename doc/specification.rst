@@ -488,3 +488,21 @@ In func mode the scan inputs and outputs carry no data. The scan inputs have
 a false path, because the scan flip-flop's scan-input timing arc is not
 conditioned on scan_en, so case analysis alone does not remove those paths.
 scan_out has a false path with the same reason. Both are timed in shift mode.
+
+9. RTL freeze
+=============
+
+The RTL is frozen at commit 39d4565 with ``NUM_PULSE_GEN`` = 3. The routed
+runs since then called for no RTL change, because their misses are repaired
+in the layout or the power grid. The frozen outline, from the first
+synthesis at 52.8% utilization, is given in the following table.
+
+===========  ==========  ===========  ===========
+Outline      Width (um)  Height (um)  Area (um2)
+===========  ==========  ===========  ===========
+Die          203.04      103.68       21,051.19
+Core         198.72      99.36        19,744.82
+===========  ==========  ===========  ===========
+
+A later RTL change needs a reason from a report, a review or a failing test,
+and goes through the same bench, coverage and mutants checks.

@@ -10,36 +10,53 @@ separate 250 MHz clock while the carrier is muted. The block is hardened
 flat, as the single level `glarus_cfr`, on ASAP7 at 1.125 GHz with
 OpenROAD-flow-scripts.
 
-![Placed block, coloured by unit](runs/placed.png)
+![Routed block](runs/routed.png)
 
-The placed block: predistorter (green, east), pulse generators (yellow),
-coefficient unit (magenta), detector (cyan), delay line and canceller (red),
-with the RAMs flush with the north and south edges.
+The routed block, 203.04 x 103.68 um: eight RAMs flush with the north and
+south edges, the predistorter in the east section, the generators and the
+delay line in the middle, and the detector and coefficient unit in the west.
 
 ## Targets and results
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Throughput | 1 sample per cycle | 1.0 | bench `workload`, 39d4565 |
-| Latency, constant | at most 80 cycles | 74 on every sample (RTL) | bench `workload`, 39d4565 |
-| Peaks cancelled per 64 samples | NUM_PULSE_GEN (3 to 5) | 3, none dropped at capacity | bench `workload`, 39d4565 |
-| Standard cells | about 52,000 (limit 104,000) | 61,946 at synthesis | [first_synthesis](runs/first_synthesis.rst), 39d4565 |
-| Outline | 2:1 at 53% | 198.72 x 99.36 um core, 52.8% | [placement](runs/placement.rst), c0a5585 |
-| Setup at SS with OCV, placed | within 5% of 889 ps (-44 ps) | WNS -5.9 ps, TNS -113 ps | [placement](runs/placement.rst), c0a5585 |
-| Selector loop at SS, placed | met | +299.5 ps | [placement](runs/placement.rst), c0a5585 |
-| SLVT share | at most 28% of cells | 1.0% placed | [placement](runs/placement.rst), c0a5585 |
-| Bench, coverage, mutants | pass | pass; 99.7% lines, 26 of 30 and 20 of 20 mutants | `signoff --only ...`, 39d4565 |
-| Hold at FF, routed timing, IR drop, DRC, LVS | signoff | not run yet | |
+The routed figures come from the sign-off run on the database built at
+commit fd82fee (see [first_signoff](runs/first_signoff.rst), which also names
+the one flow script edited after that build).
 
-Figures resting on the RAMs' typical-only Liberty views are estimates.
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Throughput | 1 sample per cycle | 1.0 | bench `workload` |
+| Latency, constant | at most 80 cycles | 74 on RTL, synthesized and final netlist | bench `workload`, own check |
+| Peaks cancelled per 64 samples | NUM_PULSE_GEN (3 to 5) | 3, none dropped at capacity | bench `workload` |
+| Standard cells | about 52,000 (limit 104,000) | 61,946 synthesized, 69,339 placed | [first_synthesis](runs/first_synthesis.rst), sign-off |
+| Outline | 2:1 at 53% | 198.72 x 99.36 um core, 52.8% | [placement](runs/placement.rst) |
+| Setup at SS with OCV | met | met in func and shift | sign-off `slack` |
+| Hold at SS, TT and FF | met | met in func and shift | sign-off `slack` |
+| Selector loop at SS | met | +299.5 ps placed | [placement](runs/placement.rst) |
+| SLVT share | at most 28% of cells | 3.5% | own check `cell-mix` |
+| Static IR drop | 3% per rail | VDD 2.92%, **VSS 3.46%** | sign-off `ir` |
+| DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
+| Bench, gatesim, coverage, mutants | pass | pass; 99.7% lines, 26 of 30 and 20 of 20 mutants | sign-off |
+| Equivalence, crossings, structure | pass | pass | sign-off |
+
+Figures resting on the RAMs' typical-only Liberty views (RAM paths, power
+and IR drop) are estimates.
 
 ## Status
 
-The design is **not signed off**. The RTL, its bench against the reference
-model, the constraints of both modes and the flow through global placement
-are in place and pass. Clock tree, routing, GDS and the full `signoff` run
-are not done yet, so no routed figure exists. The design is a single flat
-level, so no timing across a hierarchy is involved.
+The design is **not signed off**. The last full `signoff run` ended
+`SIGNOFF FAIL` on the static drop of VSS (3.46% against 3%) and on the
+missing record. The open items stand in `signoff/pending` with their
+figures. The drop needs a redesigned grid over the RAMs, which means a new
+floorplan stage and a full rebuild. `make signoff` has not yet been run from a
+clean checkout.
+
+The RTL is frozen at commit 39d4565 (`doc/specification.rst`, section 9).
+The frozen outline is a 203.04 x 103.68 um die (21,051 um2) and a
+198.72 x 99.36 um core (19,745 um2), sized for 52.8% utilization at the first
+synthesis.
+
+The design is a single flat level, so there is no timing across a hierarchy
+to report beyond the sign-off run's own.
 
 ## Tools
 
@@ -65,6 +82,9 @@ through global placement, checks the floorplan targets and runs
     make synth          # Yosys, unit hierarchy kept, LVT
     make floorplan      # outline, RAMs, pins, grid, scan flip-flops
     make place          # global placement, scan chains, repair
+    make cts route finish   # clock trees, routing, fill, GDS
+    make signoff        # the sign-off command and the project's own checks
+    make own-checks     # scan shift, clock tree, Vt mix, netlist latency, reset
     make check-floorplan place-report unit-cells
 
 Stages rerun when the content of their inputs changes. Results go under
