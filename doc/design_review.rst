@@ -65,8 +65,9 @@ The findings are listed in the following table.
      - high
      - Own models of both macros. RAM read data is used only in the cycle
        after a read.
-     - The four-state reset run. The gate-level runs from random and
-       all-ones starts are not run yet.
+     - The four-state reset run, and the sign-off gate-level runs on the
+       synthesized and routed netlists from three random starts and all
+       ones (passed, run record of the routed builds).
    * - DR-5
      - With a toggle handshake, a clk_core reset made the core repeat the
        last CTRL write and unmute the block, and a request issued during the
@@ -85,7 +86,8 @@ The findings are listed in the following table.
      - A generator's output is zero whenever it has no tap in flight, by a
        valid flag with a reset.
      - Bench run ``reset_core``: reset in mid-pulse, then traffic without
-       peaks, against the model. Netlist runs are not run yet.
+       peaks, against the model, also on both netlists in the sign-off
+       gate-level runs.
    * - DR-7
      - After a reset, the first valid output used delay RAM words written
        before it, while the model treats invalid cycles as zero.
@@ -108,7 +110,10 @@ The findings are listed in the following table.
      - high
      - RAM clocks are never gated. Every RAM clock pin is a sink of the
        main tree.
-     - Clock tree run record (not run yet).
+     - Run record of the routed builds: RAM clock pins at 259 to 280 ps
+       against the flip-flops' 243 to 278 ps at SS. Two gain RAM pins lie 2
+       to 3 ps beyond the flip-flops, which the own clock-tree check still
+       fails.
    * - DR-10
      - Equal thirds of the width put 62% and 61% of the east and middle
        sections under cells and macros, and 34% of the west.
