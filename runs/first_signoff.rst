@@ -105,8 +105,31 @@ shift, the SLVT share (4.2% of 69,416 cells), the netlist latency (74 cycles)
 and the reset run, and failed the clock-tree rule by 2.1 ps at SS and 3.1 ps
 at FF on the gain RAMs' clock pins.
 
-The drop is unchanged because the grid is unchanged. ``flow/cts_repair.tcl``
-was edited once more after this build, for a build that had not finished when
-these results were recorded, so the committed script is not exactly the one
-that made this database. The next full build from a clean checkout replaces
-these figures.
+The drop is unchanged because the grid is unchanged. The scan-port hook of
+that build gave each buffer's inner net the port's own name, which shorted
+the port to the buffer output in the written netlist. The hook was fixed,
+and the nets of that one database were renamed by hand before its sign-off
+run, so ``runs/signoff.csv`` was recorded from a database with one hand edit.
+
+Third routed run
+----------------
+
+A third build ran from the clock tree stage with the fixed hook, from the
+committed scripts (commit fd82fee) with no hand edit. Synthesis, floorplan
+and placement were reused because their input hashes were unchanged. The
+flow added 1,336 hold buffers after the tree, global route had no overflow,
+and detailed route ended with no violation. ``signoff run`` on it ended
+``SIGNOFF OPEN``: 28 checks passed, record among them (the figures lie within
+2% of the recorded ones), and ir is open on the pending list.
+
+::
+
+    setup func SS   +10.3 ps      hold func FF    +4.6 ps
+    hold shift SS   +8.9 ps       clock skew      33.6 ps, latency 254.6 ps
+    cells           69,416        utilization     59.0%
+    power (TT)      81.6 mW       drop VSS        3.46%
+
+The hold slack at FF is under the 10 ps margin that the flow repaired to,
+because extraction took about 5 ps, which leaves little for flat timing in
+the SoC. ``make signoff`` has not yet been run end to end from a clean
+checkout.

@@ -2,4 +2,5 @@ run,commit,stage,wns_ps,tns_ps,hold_ps,overflow,drc,cell_area_um2,utilization_pc
 first_synthesis,c408244,synthesis,,,,,,8737,,four generators; 70336 cells and 9 macros
 placement,c0a5585,global placement,-5.9,-113.0,,,,7736,57.2,three generators; func SDC at SS with OCV; 42 failing endpoints
 first_routed,before fd82fee,route and sign-off,-6.9,-14.7,-61.3,0,0,8845,59.0,signoff FAIL: setup func SS 4 endpoints; shift hold 16 scan_in paths; 30 scan ports unbuffered; VSS drop 3.46%
-second_routed,fd82fee (one later edit of flow/cts_repair.tcl),route and sign-off,11.6,0,4.7,0,0,8851,59.0,signoff FAIL on ir alone: VSS drop 3.46%; recorded in runs/signoff.csv
+second_routed,fd82fee (scan port nets renamed by hand),route and sign-off,11.6,0,4.7,0,0,8851,59.0,signoff FAIL on ir alone: VSS drop 3.46%; recorded in runs/signoff.csv
+third_routed,fd82fee,route and sign-off,10.3,0,4.6,0,0,8851,59.0,signoff OPEN: 28 passed; ir open (VSS drop 3.46%)

@@ -18,9 +18,9 @@ delay line in the middle, and the detector and coefficient unit in the west.
 
 ## Targets and results
 
-The routed figures come from the sign-off run on the database built at
-commit fd82fee (see [first_signoff](runs/first_signoff.rst), which also names
-the one flow script edited after that build).
+The routed figures come from the sign-off run on the third routed build,
+made from the scripts of commit fd82fee (see
+[first_signoff](runs/first_signoff.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -29,8 +29,8 @@ the one flow script edited after that build).
 | Peaks cancelled per 64 samples | NUM_PULSE_GEN (3 to 5) | 3, none dropped at capacity | bench `workload` |
 | Standard cells | about 52,000 (limit 104,000) | 61,946 synthesized, 69,339 placed | [first_synthesis](runs/first_synthesis.rst), sign-off |
 | Outline | 2:1 at 53% | 198.72 x 99.36 um core, 52.8% | [placement](runs/placement.rst) |
-| Setup at SS with OCV | met | +11.6 ps func, met in shift | sign-off `slack` |
-| Hold at SS, TT and FF | met | +4.7 ps worst (FF), met in shift | sign-off `slack` |
+| Setup at SS with OCV | met | +10.3 ps func, met in shift | sign-off `slack` |
+| Hold at SS, TT and FF | met | +4.6 ps worst (FF), met in shift | sign-off `slack` |
 | Selector loop at SS | met | +299.5 ps placed | [placement](runs/placement.rst) |
 | SLVT share | at most 28% of cells | 4.2% | own check `cell-mix` |
 | Static IR drop | 3% per rail | VDD 2.92%, **VSS 3.46%** | sign-off `ir` |
@@ -44,7 +44,7 @@ and IR drop) are estimates.
 ## Status
 
 The design is **not signed off**. The last full `signoff run` ended
-`SIGNOFF FAIL` with 27 checks passed and one failed, the static drop of VSS
+`SIGNOFF OPEN` with 28 checks passed and one open, the static drop of VSS
 (3.46% against 3%). The project's own clock-tree check also fails, by 2 to
 3 ps on two RAM clock pins. Both stand in `signoff/pending` with their
 figures. The drop needs a redesigned grid over the RAMs, which means a new
