@@ -31,7 +31,8 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeregfile_64x64]
 # Mode
 # ---------------------------------------------------------------------------
 
-# Scan mode: test_mode high drives each domain's reset from its pin.
+# Scan mode: test_mode high feeds each domain's reset from its pin, through
+# the two flip-flops that align its assertion.
 set_case_analysis 1 [get_ports test_mode]
 # Shift: scan_en high selects the scan inputs and holds every clock gate open.
 set_case_analysis 1 [get_ports scan_en]

@@ -12,9 +12,9 @@ Glarus-CFR Interface
 The ports are listed in the following table. Data ports are registered
 directly inside the block.
 
-================  ===  =====  =====  ========  ====================================
+================  ===  =====  =====  ========  ==============================================
 Port              Dir  Width  Edge   Clock     Description
-================  ===  =====  =====  ========  ====================================
+================  ===  =====  =====  ========  ==============================================
 s_axis_tdata      in   32     west   clk_core  I in [15:0], Q in [31:16], Q1.15
 s_axis_tvalid     in   1      west   clk_core  sample valid, no tready
 m_axis_tdata      out  32     east   clk_core  same packing, zero while tvalid low
@@ -29,11 +29,11 @@ clk_core          in   1      north            1.125 GHz processing clock
 clk_cfg           in   1      north            250 MHz register clock
 rst_core_n        in   1      north  async     clk_core domain reset, active low
 rst_cfg_n         in   1      north  async     clk_cfg domain reset, active low
-test_mode         in   1      north  static    1 in scan, bypasses reset synchronizers
+test_mode         in   1      north  static    1 in scan, bypasses asynchronous reset stages
 scan_en           in   1      north  shift     scan shift enable, forces clock gates on
 scan_in           in   16     north  shift     chain inputs
 scan_out          out  16     north  shift     chain outputs, tied low in the RTL
-================  ===  =====  =====  ========  ====================================
+================  ===  =====  =====  ========  ==============================================
 
 2. Sample streams
 =================
@@ -41,8 +41,18 @@ scan_out          out  16     north  shift     chain outputs, tied low in the RT
 One sample is taken in every clk_core cycle in which s_axis_tvalid is high.
 There is no backpressure. The output sample for an input captured at clock
 edge e leaves the output register at edge e + 74, with m_axis_tvalid equal to
-the input's s_axis_tvalid. While clk_core's domain is in reset, and for 74
-cycles after it, m_axis_tvalid is low.
+the input's s_axis_tvalid.
+
+A clk_core reset acts at the edges given in section 6.2 of the Glarus-CFR
+Specification. Counting rising edges of clk_core from a change of
+rst_core_n, edge 1 being the first after it, the ports see the following.
+After rst_core_n falls, the outputs of edges 1 and 2 are still those of the
+samples captured 74 edges earlier, and from edge 3 m_axis_tvalid is low and
+m_axis_tdata is zero. The samples captured at edges 1 and 2 are lost. After
+rst_core_n rises, the samples captured at edges 1 to 4 are dropped (1 and 2
+in test mode), so the first valid output is that of the sample captured at
+edge 5, at edge 79. Each count grows by one edge when the pin changes within
+the setup or recovery window of an edge.
 
 3. Register port protocol
 =========================
@@ -51,9 +61,14 @@ A transfer starts when cfg_req is high at a rising edge of clk_cfg while the
 port is idle. cfg_write, cfg_addr and cfg_wdata must be held with cfg_req
 until the edge at which cfg_ack is high. cfg_ack is high for exactly one
 cycle, and cfg_rdata carries the read data in that cycle and is zero
-otherwise. A write returns cfg_rdata = 0. cfg_req may stay high after
-cfg_ack, and is then a new transfer. Transfers are performed one at a time in
-the order issued.
+otherwise. A write returns cfg_rdata = 0. Transfers are performed one at a
+time in the order issued.
+
+The host may keep cfg_req high after the edge at which it samples cfg_ack
+high, and then presents the next transfer's cfg_write, cfg_addr and cfg_wdata
+from that edge on. The bridge ignores the samples of the request port taken
+up to and including that edge, so the next transfer is built only from
+samples taken after it.
 
 The bridge passes the request to clk_core with a four-phase handshake through
 two-stage synchronizers and returns the response the same way. The transfer
@@ -98,18 +113,18 @@ Table words are 32 bits and read back as written.
 
 The fields are listed in the following table.
 
-==============  ======  ===============  =======  ==============================================
-Register        Bits    Field            Reset    Description
-==============  ======  ===============  =======  ==============================================
-CTRL            0       MUTE             1        output zero, table set accessible
-CTRL            1       CFR_EN           0        peaks detected and cancelled
-CTRL            2       DPD_BYPASS       1        G0 = 1, G1 = G2 = 0
-STATUS          0       TABLE_LOCKED     0        a table-set write was dropped while unmuted
-THRESHOLD       23:0    T2               0xFFFFFF squared threshold
-DROP_COUNT      15:0    COUNT            0        saturating count, any write clears it
-BRIDGE_STATUS   0       CORE_IN_RESET    -        clk_core's domain is in reset (live)
-BRIDGE_STATUS   1       CORE_RESET_SEEN  1        sticky, set by every clk_core reset
-==============  ======  ===============  =======  ==============================================
+==============  ======  ===============  ========  ==============================================
+Register        Bits    Field            Reset     Description
+==============  ======  ===============  ========  ==============================================
+CTRL            0       MUTE             1         output zero, table set accessible
+CTRL            1       CFR_EN           0         peaks detected and cancelled
+CTRL            2       DPD_BYPASS       1         G0 = 1, G1 = G2 = 0
+STATUS          0       TABLE_LOCKED     0         a table-set write was dropped while unmuted
+THRESHOLD       23:0    T2               0xFFFFFF  squared threshold
+DROP_COUNT      15:0    COUNT            0         saturating count, any write clears it
+BRIDGE_STATUS   0       CORE_IN_RESET    -         clk_core's domain is in reset (live)
+BRIDGE_STATUS   1       CORE_RESET_SEEN  1         sticky, set by every clk_core reset
+==============  ======  ===============  ========  ==============================================
 
 Unused bits read 0. Registers have no read side effects. W1C bits are
 cleared by writing 1. CORE_IN_RESET follows rst_core_n through a clk_cfg
@@ -148,15 +163,31 @@ CTRL write while a table access is held            waits behind it, transfers ar
 Access while clk_core's domain is in reset         held, except BRIDGE_STATUS, which answers
 Access in the first cycle after clk_core reset     performed once after the reset ends
 Transfer in flight when clk_core resets            performed once after the reset ends
-Transfer in flight when clk_cfg resets             finished or dropped by the core, no cfg_ack
+Table access held when clk_cfg resets              abandoned, not performed, no cfg_ack
+Access performed when clk_cfg resets               stays performed, no cfg_ack
 Access in the first cycle after clk_cfg reset      performed normally
 STATUS write and a new TABLE_LOCKED event          the event wins
 DROP_COUNT write and an uncancelled peak, cycle    the write wins, count 0
 =================================================  =========================================
 
+The core performs an access only while its synchronized request is high,
+and abandons a held access as soon as the request falls. A clk_cfg reset
+drops the request, which gives the outcomes above. After the reset the
+bridge waits for the core's response to fall before it takes a new request,
+so a transfer left in flight is never taken for the next one.
+
+A clk_cfg reset acts at the edges given in section 6.2 of the Glarus-CFR
+Specification. Counting rising edges of clk_cfg from a change of rst_cfg_n,
+edge 1 being the first after it, cfg_ack can still be set by edges 1 and 2
+after the fall, for a transfer that completes there, and such an acknowledge
+is valid. From edge 3 cfg_ack is low. After rst_cfg_n rises, the bridge
+takes a request from a sample of the port at edge 5 or later, once the
+core's response is low. Each count grows by one edge when the pin changes
+within the setup or recovery window of an edge.
+
 Note 1: a write that the core has already performed can still be
-acknowledged if rst_core_n falls less than about 2 clk_cfg cycles before the
-edge that samples cfg_ack, because the bridge sees the reset only through its
+acknowledged if rst_core_n falls less than 3 clk_cfg cycles before the edge
+that samples cfg_ack, because the bridge sees the reset only through its
 synchronizer. The write's effect is then lost with the reset. Software that
 resets the core must therefore wait for BRIDGE_STATUS.CORE_IN_RESET to clear
 and rewrite CTRL, which the reset returns to its reset value in any case.

@@ -125,7 +125,7 @@ The offset of the parabola's vertex from sample n is d = a / (2b), with::
     a  = m[n-1] - m[n+1]
     b2 = 2 m[n] - m[n-1] - m[n+1]                  (b2 = -b > 0 at a candidate)
 
-|d| = |a| / (2 b2) is at most 1/2 at a candidate. It is rounded to the
+``|d| = |a| / (2 b2)`` is at most 1/2 at a candidate. It is rounded to the
 nearest quarter without a divider, ties away from zero::
 
     q = 0   if 4|a| <  b2        (|d| < 1/8)
@@ -151,7 +151,7 @@ A pulse therefore never starts earlier than its detected sample allows.
 3.4 Coefficient unit
 --------------------
 
-The coefficient unit computes c = (1 - T/|x|) x for every eligible sample
+The coefficient unit computes ``c = (1 - T/|x|) x`` for every eligible sample
 above the threshold from the scale table, which is indexed by m::
 
     idx  = m[n] >= 2^23 ? 255 : m[n][22:15]
@@ -226,13 +226,21 @@ the sum from the delayed sample::
     yq[s] = (valid[s] & !mute[s]) ? sat16(xq[s] - sum of pq over jobs covering s) : 0
 
 An invalid or muted sample is zero from here on, so a table access while
-muted can never reach the output (section 5.3).
+muted can never reach the output (section 5.2).
+
+The sum takes every job whose pulse covers sample s, whatever the CFR_EN bit
+of s. CFR_EN decides only which samples can be candidates, so a change of
+CFR_EN never shortens a pulse that was accepted. For example, with CFR_EN
+cleared from sample 500 on, a peak at sample 480 (base 480) still has taps
+52 to 63 subtracted from samples 500 to 511. In the same way a peak found
+just after CFR_EN is set is subtracted from the 32 samples before its base,
+although they entered with CFR_EN at 0.
 
 3.9 Predistorter
 ----------------
 
 The gain tables are indexed by the magnitude of the cancelled sample,
-min(255, floor(256 |y|)), computed exactly as an integer square root::
+``min(255, floor(256 |y|))``, computed exactly as an integer square root::
 
     r      = (yi[s]^2 + yq[s]^2) >> 14           (0 to 2^17)
     idx[s] = r >= 65536 ? 255 : isqrt(r)
@@ -251,6 +259,21 @@ width and rounds once::
     acc[n]  = P0[n] + P1[n-1] + P2[n-2]           P of a sample before reset is 0
     outi[n] = (valid[n] & !mute[n]) ? sat16(rna(Re acc[n], 14)) : 0
     outq[n] = (valid[n] & !mute[n]) ? sat16(rna(Im acc[n], 14)) : 0
+
+Because every product takes the gains of its own sample, a change of
+DPD_BYPASS reaches the output over three samples. With DPD_BYPASS set from
+sample 101 on, the earlier samples' P1 and P2 still come from the tables::
+
+    acc[101] = 2^14 y[101] + P1[100] + P2[99]
+    acc[102] = 2^14 y[102] + P2[100]
+    acc[103] = 2^14 y[103]                        out[103] = y[103]
+
+With DPD_BYPASS cleared again from sample 200 on, the bypassed samples add
+nothing to the later taps::
+
+    acc[200] = P0[200]
+    acc[201] = P0[201] + P1[200]
+    acc[202] = P0[202] + P1[201] + P2[200]
 
 3.10 Output stage
 -----------------
@@ -296,9 +319,14 @@ reserve.
 
 MUTE, CFR_EN and DPD_BYPASS act on samples, not on pipeline stages. Each is
 sampled into the input register with the sample and travels with it, so a
-change applies exactly from one sample onwards. The reset state is MUTE = 1,
-CFR_EN = 0 and DPD_BYPASS = 1, so the block is quiet until software has
-loaded its tables.
+change applies exactly from one sample onwards. Only that sample's own terms
+in the equations of section 3 change. MUTE zeroes the sample's output.
+CFR_EN decides whether the sample can be a candidate, and pulses already
+accepted are subtracted in full across a change (section 3.8). DPD_BYPASS
+sets the gains of the sample's own products, so the next two outputs still
+hold products of the earlier setting (section 3.9). The reset state is
+MUTE = 1, CFR_EN = 0 and DPD_BYPASS = 1, so the block is quiet until
+software has loaded its tables.
 
 5.2 Table access
 ----------------
@@ -350,11 +378,38 @@ are never gated.
 6.2 Resets
 ----------
 
-Each domain has its own reset synchronizer, with asynchronous assertion and
-a two-stage synchronous release, built from the kit's asynchronous-reset
-flip-flops. All other control flip-flops take a synchronous reset from it.
-Data path flip-flops have no reset. In test mode the synchronizer is
-bypassed and the reset pin drives the domain directly.
+Each domain has its own reset synchronizer. Two of the kit's
+asynchronous-reset flip-flops assert as soon as the reset pin falls and
+release two edges after it rises. Their output then passes two ordinary
+flip-flops on the domain's clock, and only the output of these drives the
+synchronous resets of the control flip-flops and the enables of the clock
+gates. No data pin or clock-gate enable therefore sees the pin's asynchronous
+edge. A clock gate whose flip-flops have a reset is open while the reset is
+high, so they take their reset values at the same edge as the rest of the
+domain. Data path flip-flops have no reset. In test mode the reset pin takes
+the place of the asynchronous flip-flops and still passes the two ordinary
+ones.
+
+The edges at which a domain enters and leaves reset are given in the
+following table. Edge 1 is the first rising edge of the domain's clock after
+the pin changes. Each count grows by one edge when the pin changes within
+the setup or recovery window of an edge.
+
+=======================================================  ====  =========
+Event                                                    func  test mode
+=======================================================  ====  =========
+Pin falls, last edge that still runs normally            2     2
+Pin falls, control flip-flops take their reset values    3     3
+Pin rises, last edge that loads the reset values         4     2
+Pin rises, first edge that runs normally                 5     3
+=======================================================  ====  =========
+
+For clk_core this means that the output register still delivers the outputs
+of edges 1 and 2 after rst_core_n falls, and that the samples captured at
+those two edges are lost with the reset. After rst_core_n rises, the samples
+captured at edges 1 to 4 are dropped (1 and 2 in test mode), and the sample
+captured at edge 5 is the first one processed. Its output leaves 74 edges
+later.
 
 The effect of each reset is listed in the following table.
 
@@ -363,24 +418,32 @@ Reset                          Effect
 =============================  ==============================================
 rst_core_n alone               Data path, selector, generators, registers and
                                the core side of the bridge return to reset.
-                               m_axis_tvalid is low during the reset and for
-                               74 cycles after it. A register transfer in
-                               flight is performed once after the reset ends,
-                               and BRIDGE_STATUS.CORE_RESET_SEEN is set.
-rst_cfg_n alone                The bridge returns to idle and cfg_ack stays
-                               low. The core finishes or drops a transfer in
-                               flight. The data path runs on.
+                               m_axis_tvalid is low from edge 3 after the
+                               fall until the first sample processed after
+                               the reset leaves. A register transfer in
+                               flight is performed once after the reset
+                               ends, and BRIDGE_STATUS.CORE_RESET_SEEN is set.
+rst_cfg_n alone                The bridge drops its request, and cfg_ack is
+                               low from edge 3 after the fall. The data path
+                               runs on.
 both                           Both of the above. The tables keep their
                                contents.
 =============================  ==============================================
+
+The core performs an access only while its synchronized request is high, and
+abandons a held access as soon as the request falls. A clk_cfg reset
+therefore leaves a held table access unperformed, while an access that the
+core had already performed stays performed and gets no cfg_ack. Once out of
+reset, the bridge waits for the core's response to fall before it takes a
+new request, so the core never sees the next request as the old one.
 
 6.3 Modes
 ---------
 
 The block has two sign-off modes, func (test_mode 0, scan_en 0) and shift
 (test_mode 1, scan_en 1, both clocks at 10 ns). Every flip-flop except the
-reset synchronizers is a scan flip-flop, in 16 chains, 15 on clk_core and one
-on clk_cfg.
+asynchronous-reset flip-flops of the reset synchronizers is a scan flip-flop,
+in 16 chains, 15 on clk_core and one on clk_cfg.
 
 7. Size and floorplan
 =====================
@@ -476,8 +539,9 @@ sign-off run's power and IR checks, fed at the M9 block pins.
 8. Test
 =======
 
-Every flip-flop except the reset synchronizers is a scan flip-flop (SDFH,
-which has only an inverting output, so the chains invert). There are 16
+Every flip-flop except the asynchronous-reset flip-flops of the reset
+synchronizers is a scan flip-flop (SDFH, which has only an inverting output,
+so the chains invert). There are 16
 chains, stitched by location after global placement: 15 on clk_core of 332
 to 333 flip-flops, and one on clk_cfg of 138 (scan_in[15] and scan_out[15]).
 No chain ends on a synchronizer's first stage. The clock gates are ICG cells

@@ -41,7 +41,6 @@ module cfg_bridge (
   logic [13:0] pin_address;
   logic [31:0] pin_write_data;
   logic        response_seen;
-  logic        core_reset_held;
   logic        core_in_reset;
   logic        core_reset_seen;
   logic        is_local;
@@ -75,20 +74,13 @@ module cfg_bridge (
   );
 
   // Core reset sense
-  // The monitor asserts at once and releases on clk_cfg, so a core reset
-  // shorter than a clk_cfg cycle is still seen. Its output then passes a
-  // synchronizer, because its assertion is asynchronous to clk_cfg.
+  // The monitor's asynchronous stages catch a core reset shorter than a
+  // clk_cfg cycle, and its output flip-flops align the assertion to clk_cfg.
   reset_sync u_core_reset_monitor (
     .clk       (clk),
     .rst_n     (rst_core_n),
     .test_mode (test_mode),
-    .rst       (core_reset_held)
-  );
-
-  sync_bit u_core_reset_sense (
-    .clk      (clk),
-    .async_in (core_reset_held),
-    .sync_out (core_in_reset)
+    .rst       (core_in_reset)
   );
 
   // ===========================================================================

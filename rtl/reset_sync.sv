@@ -1,5 +1,5 @@
 // ---------------------------------------------------------------------------
-// reset_sync.sv    Reset synchronizer, asynchronous assert
+// reset_sync.sv    Reset synchronizer, synchronous assertion and release
 // ---------------------------------------------------------------------------
 
 module reset_sync (
@@ -11,6 +11,7 @@ module reset_sync (
 
   logic first_stage_qn;
   logic second_stage_qn;
+  logic held_reset;
 
   // Release chain
   // The cells have only QN. The first stage is preset and loads 0, and the
@@ -33,6 +34,16 @@ module reset_sync (
   );
 
   // Test bypass
-  assign rst = test_mode ? !rst_n : second_stage_qn;
+  assign held_reset = test_mode ? !rst_n : second_stage_qn;
+
+  // Assertion alignment
+  // The held reset rises asynchronously to clk, so it passes two plain
+  // flip-flops before it reaches any synchronous reset or clock-gate enable.
+  // This delays both assertion and release by two edges.
+  sync_bit u_assertion_sync (
+    .clk      (clk),
+    .async_in (held_reset),
+    .sync_out (rst)
+  );
 
 endmodule
