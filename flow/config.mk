@@ -93,8 +93,10 @@ export POST_CTS_TCL            = $(FLOW_DIR)/cts_repair.tcl
 export TIMING_SDC_FILE         = $(FLOW_DIR)/glarus_cfr_flow.sdc
 
 # Hold is repaired at both corners with a margin for flat timing at the SoC
-# and for the difference between the flow's and sign-off's extraction.
-export HOLD_SLACK_MARGIN       = 10
+# and for the difference between the flow's and sign-off's extraction. A
+# margin of 10 ps left +4.6 ps at FF after extraction, and the block's hold
+# can read 4 to 6 ps worse in flat timing at the SoC, so the margin is 15 ps.
+export HOLD_SLACK_MARGIN       = 15
 export SETUP_SLACK_MARGIN      = 0
 
 # ---------------------------------------------------------------------------

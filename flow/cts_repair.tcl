@@ -58,7 +58,10 @@ if {[llength $leaves] == 0} {
 
 # Each RAM gets a buffer of its own beside its clock pin, fed from the input
 # of the nearest leaf buffer, so that it is clocked with the registers near
-# it and loads no leaf net with a 25 fF macro pin.
+# it and loads no leaf net with a 25 fF macro pin. A leaf's BUFx12 with that
+# pin alone put two RAMs 2 to 3 ps after the latest flip-flop, so the RAM
+# buffer is the faster BUFx12f.
+set ram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set count 0
 foreach entry $::ram_clock_pins {
   lassign $entry name pins
@@ -78,7 +81,7 @@ foreach entry $::ram_clock_pins {
     }
   }
 
-  set buffer [odb::dbInst_create $block [$nearest getMaster] clkbuf_ram_$count]
+  set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$count]
   set net [odb::dbNet_create $block clknet_ram_$count]
   $net setSigType CLOCK
   [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
@@ -89,7 +92,7 @@ foreach entry $::ram_clock_pins {
 
   # Beside the macro's halo on its pin side
   set ram_box [$ram getBBox]
-  set width [[$nearest getMaster] getWidth]
+  set width [$ram_buffer getWidth]
   if {$pin_x < ([$ram_box xMin] + [$ram_box xMax]) / 2} {
     set x [expr {[$ram_box xMin] - 3 * $microns - $width}]
   } else {

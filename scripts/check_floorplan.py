@@ -19,7 +19,7 @@ ASPECT = (1.98, 2.02)
 SECTION_SHARES = (("west", 0.20), ("middle", 0.35), ("east", 0.45))
 SECTION_SPREAD_MAX = 0.10
 SIGNAL_LAYERS = ("M2", "M7")
-SUPPLY_PIN_LAYER = "M9"
+SUPPLY_PIN_LAYER = "M7"
 PIN_BAND = 0.25
 
 SECTION_UNITS = {
@@ -282,10 +282,13 @@ def check_layers(block, config):
             supplies.append(f"{name} pins on {' '.join(sorted(layers)) or 'nothing'}")
         straps = {wire.getTechLayer().getName() for swire in net.getSWires() for wire in swire.getWires()
                   if not wire.isVia()}
-        for layer in ("M1", "M5", "M6", "M7", "M8", "M9"):
+        for layer in ("M1", "M5", "M6", "M7"):
             if layer not in straps:
                 supplies.append(f"{name} has no {layer} strap")
-    report("supply grid", not supplies, f"VDD and VSS straps on M1, M5 to M9, pins on {SUPPLY_PIN_LAYER}"
+        for layer in ("M8", "M9"):
+            if layer in straps:
+                supplies.append(f"{name} has a strap on {layer}, which the SoC's grid uses")
+    report("supply grid", not supplies, f"VDD and VSS straps on M1 and M5 to M7, none on M8 or M9, pins on {SUPPLY_PIN_LAYER}"
            if not supplies else "; ".join(supplies))
 
 
