@@ -30,8 +30,8 @@ module glarus_cfr_tb;
 
   // expected word
   localparam int EXP_VALID       = 32;
-  localparam int EXP_TOLERANT    = 33;
   localparam int EXP_MUTE_SWITCH = 34;
+  localparam int EXP_SWITCH      = 35;
 
   // register program
   localparam int OP_END               = 0;
@@ -42,18 +42,25 @@ module glarus_cfr_tb;
   localparam int OP_WAIT_CORE_RELEASE = 5;
   localparam int OP_WAIT_CFG_RELEASE  = 6;
   localparam int OP_ACK_AFTER         = 7;
+  localparam int OP_CFG_RESET         = 8;
+  localparam int OP_CORE_PULSE        = 9;
 
   localparam int F_ABORT    = 1;
   localparam int F_ABORT_OK = 2;
   localparam int F_HELD     = 4;
   localparam int F_IN_RESET = 8;
+  localparam int F_CHAINED  = 16;
 
   localparam real CFG_PERIOD = 4.0;
   localparam real CFG_FIRST  = 1.3;
 
+  // clk_cfg edges after rst_cfg_n falls that still run normally
+  localparam int CFG_RESET_ENTRY = 2;
+
   logic [31:0] meta     [0:15];
   logic [43:0] stimulus [0:MAX_SAMPLES-1];
-  logic [34:0] expected [0:MAX_SAMPLES-1];
+  logic [35:0] expected [0:MAX_SAMPLES-1];
+  logic [95:0] alternate [0:MAX_SAMPLES-1];
   logic [95:0] register_program [0:MAX_OPS-1];
 
   string test;
@@ -190,7 +197,9 @@ module glarus_cfr_tb;
     $readmemh({"tests/cases/", test, ".in.hex"}, stimulus, 0, samples - 1);
     $readmemh({"tests/cases/", test, ".exp.hex"}, expected, 0, samples - 1);
     $readmemh({"tests/cases/", test, ".ops.hex"}, register_program, 0, operations - 1);
-    // test mode bypasses the reset synchronizers, scan stays off
+    foreach (alternate[k]) alternate[k] = '0;
+    if (meta[5][2]) $readmemh({"tests/cases/", test, ".alt.hex"}, alternate);
+    // test mode takes the place of the asynchronous reset stages, scan stays off
     test_mode = meta[5][1];
     $display("run %s: %0d samples, %0d register transfers, clk_core %0.3f ns%s",
              test, samples, transfers, period_ns, test_mode ? ", test_mode 1" : "");
@@ -264,13 +273,18 @@ module glarus_cfr_tb;
   bit          stream_done          = 0;
   bit          in_mute_switch       = 0;
   bit          mute_switched        = 0;
-  logic [34:0] queue_expected [0:DEPTH-1];
-  int          queue_index    [0:DEPTH-1];
+  bit          in_switch            = 0;
+  int          switch_step          = 0;
+  int          switch_sample        = -1;
+  logic [35:0] queue_expected  [0:DEPTH-1];
+  logic [95:0] queue_alternate [0:DEPTH-1];
+  int          queue_index     [0:DEPTH-1];
 
   initial begin
     foreach (queue_expected[k]) begin
-      queue_expected[k] = '0;
-      queue_index[k]    = -1;
+      queue_expected[k]  = '0;
+      queue_alternate[k] = '0;
+      queue_index[k]     = -1;
     end
   end
 
@@ -280,13 +294,37 @@ module glarus_cfr_tb;
 
   task automatic check_output();
     int          slot;
-    logic [34:0] want;
+    logic [35:0] want;
+    logic [95:0] other;
     bit          valid_ok;
     bit          data_ok;
 
-    slot = (cycle - LATENCY - 1 + DEPTH) % DEPTH;
-    want = queue_expected[slot];
-    valid_ok = want[EXP_TOLERANT] || (m_axis_tvalid === want[EXP_VALID]);
+    slot  = (cycle - LATENCY - 1 + DEPTH) % DEPTH;
+    want  = queue_expected[slot];
+    other = queue_alternate[slot];
+
+    // A CTRL change inside a switch window lands at one sample, seen as the
+    // mixed output there, the second mixed output next and the new bits after.
+    if (switch_step == 1) begin
+      want[31:0]  = other[63:32];
+      switch_step = 2;
+    end else if (switch_step == 2 && want[EXP_SWITCH]) begin
+      want[31:0] = other[95:64];
+    end else if (want[EXP_SWITCH]) begin
+      in_switch = 1;
+      if (m_axis_tdata === other[31:0] && m_axis_tdata !== want[31:0]) begin
+        want[31:0]    = other[31:0];
+        switch_step   = 1;
+        switch_sample = queue_index[slot];
+      end
+    end else if (in_switch) begin
+      if (switch_step == 0) fail("CTRL change did not take effect inside its window");
+      else $display("CTRL change took effect at sample %0d", switch_sample);
+      in_switch   = 0;
+      switch_step = 0;
+    end
+
+    valid_ok = m_axis_tvalid === want[EXP_VALID];
     data_ok  = (m_axis_tdata === want[31:0]) && !(mute_switched && want[EXP_MUTE_SWITCH] && want[31:0] != 0);
 
     // inside a mute window the output may turn to zero at any sample, once
@@ -341,8 +379,9 @@ module glarus_cfr_tb;
       s_axis_tdata  = word[31:0];
       s_axis_tvalid = word[VALID];
       stream_index  = index;
-      queue_expected[cycle % DEPTH] = (index < samples) ? expected[index] : '0;
-      queue_index[cycle % DEPTH]    = index;
+      queue_expected[cycle % DEPTH]  = (index < samples) ? expected[index] : '0;
+      queue_alternate[cycle % DEPTH] = (index < samples) ? alternate[index] : '0;
+      queue_index[cycle % DEPTH]     = index;
       if (word[MEASURE_START]) begin
         measure_first_input = cycle;
         measure_start_ns    = $realtime;
@@ -355,11 +394,7 @@ module glarus_cfr_tb;
       // resets, clear of clk_cfg edges and before the next rising edge
       if (word[CORE_ASSERT] || word[CFG_ASSERT] || word[CORE_RELEASE] || word[CFG_RELEASE]) begin
         step_clear_of_cfg_edge(0.05, 0.25);
-        if (word[CORE_ASSERT]) begin
-          rst_core_n = 1'b0;
-          // samples in flight are lost
-          foreach (queue_expected[k]) queue_expected[k] = '0;
-        end
+        if (word[CORE_ASSERT]) rst_core_n = 1'b0;
         if (word[CFG_ASSERT]) rst_cfg_n = 1'b0;
         if (word[CORE_RELEASE]) rst_core_n = 1'b1;
         if (word[CFG_RELEASE]) rst_cfg_n = 1'b1;
@@ -390,6 +425,9 @@ module glarus_cfr_tb;
   logic [31:0] read_data          = '0;
   bit          last_ack           = 0;
   int          cfg_edges_in_reset = 0;
+  bit          request_kept       = 0;
+  int          reset_delay        = 0;
+  int          reset_cycles       = 0;
 
   always @(posedge clk_cfg) begin
     if (!rst_cfg_n) cfg_edges_in_reset++;
@@ -399,7 +437,7 @@ module glarus_cfr_tb;
   // port rules, seen between rising edges
   always @(negedge clk_cfg) begin
     if (loaded && $realtime > CFG_FIRST) begin
-      if (!rst_cfg_n && cfg_edges_in_reset > 0 && cfg_ack !== 1'b0)
+      if (!rst_cfg_n && cfg_edges_in_reset >= CFG_RESET_ENTRY + 1 && cfg_ack !== 1'b0)
         fail("cfg_ack is not low while clk_cfg's domain is in reset");
       if (cfg_ack !== 1'b1 && cfg_rdata !== 32'h0)
         fail($sformatf("cfg_rdata is %08h without cfg_ack", cfg_rdata));
@@ -412,15 +450,24 @@ module glarus_cfr_tb;
   end
 
   // one transfer, held until cfg_ack or a clk_cfg reset
+  // With keep set and the transfer acknowledged, cfg_req stays high and the
+  // next transfer's fields follow right after the edge that samples cfg_ack.
+  // A clk_cfg reset drops cfg_req at once, but the bridge runs on for a few
+  // edges and may still acknowledge the transfer.
   task automatic transfer(input bit write, input logic [13:0] address, input logic [31:0] data,
-                          input int flags, output bit acked, output bit aborted);
+                          input int flags, input bit keep, output bit acked, output bit aborted);
     real start_ns;
     int  asserts_at_start;
     bit  core_was_low;
+    bit  cut;
 
     acked    = 0;
     aborted  = 0;
-    if (cfg_edge_distance($realtime) < 0.1) #(0.2);
+    cut      = 0;
+    if ((flags & F_CHAINED) && !request_kept)
+      fail($sformatf("transfer to %04h was meant to follow the last one with cfg_req held", address));
+    if (!request_kept && cfg_edge_distance($realtime) < 0.1) #(0.2);
+    request_kept = 0;
     cfg_write        = write;
     cfg_addr         = address;
     cfg_wdata        = write ? data : 32'h0;
@@ -432,13 +479,18 @@ module glarus_cfr_tb;
 
     forever begin
       @(negedge clk_cfg or negedge rst_cfg_n);
-      if (!rst_cfg_n) begin
-        aborted = 1;
-        break;
+      if (!rst_cfg_n && !cut) begin
+        cut       = 1;
+        cfg_req   = 1'b0;
+        cfg_write = 1'b0;
       end
       if (!rst_core_n) core_was_low = 1;
       if (cfg_ack === 1'b1) begin
         acked = 1;
+        break;
+      end
+      if (cut && cfg_edges_in_reset >= CFG_RESET_ENTRY) begin
+        aborted = 1;
         break;
       end
       if ($realtime - start_ns > 2000.0 + 300.0 * period_ns) break;
@@ -464,9 +516,23 @@ module glarus_cfr_tb;
     end else begin
       fail($sformatf("no cfg_ack for the %s of %04h", write ? "write" : "read", address));
     end
-    cfg_req         = 1'b0;
-    cfg_write       = 1'b0;
-    transfer_active = 0;
+    if (acked && keep && !cut) begin
+      request_kept = 1;
+    end else begin
+      cfg_req         = 1'b0;
+      cfg_write       = 1'b0;
+      transfer_active = 0;
+    end
+  endtask
+
+  // clk_cfg reset driven from the register program, counted in clk_cfg edges
+  task automatic pulse_cfg_reset(input int delay, input int cycles);
+    repeat (delay) @(posedge clk_cfg);
+    #(1.0);
+    rst_cfg_n = 1'b0;
+    repeat (cycles) @(posedge clk_cfg);
+    #(1.0);
+    rst_cfg_n = 1'b1;
   endtask
 
   initial begin
@@ -478,13 +544,14 @@ module glarus_cfr_tb;
     int          argument;
     bit          acked;
     bit          aborted;
+    bit          keep;
     logic [31:0] id;
 
     wait (loaded);
     wait (core_releases >= 1 && cfg_releases >= 1);
 
     // the cases must fit the design's generator count
-    transfer(0, 14'h0000, '0, 0, acked, aborted);
+    transfer(0, 14'h0000, '0, 0, 0, acked, aborted);
     id = read_data;
     if (!acked || id[31:8] !== 24'h474301) begin
       fail($sformatf("ID reads %08h, not a Glarus-CFR", id));
@@ -503,16 +570,19 @@ module glarus_cfr_tb;
       address  = op[77:64];
       data     = op[63:32];
       argument = int'(op[31:0]);
+      keep     = k + 1 < operations && register_program[k + 1][95:88] inside {OP_WRITE, OP_READ};
       case (code)
         OP_END: break;
         OP_WRITE: begin
-          transfer(1, address, data, flags, acked, aborted);
+          transfer(1, address, data, flags, keep, acked, aborted);
+          if (acked && read_data !== 32'h0)
+            fail($sformatf("write to %04h acknowledged with cfg_rdata %08h (operation %0d)", address, read_data, k));
           if (acked && argument != 0 && ack_stream_index >= argument)
             fail($sformatf("write to %04h acknowledged at sample %0d, after its deadline %0d",
                            address, ack_stream_index, argument));
         end
         OP_READ: begin
-          transfer(0, address, '0, flags, acked, aborted);
+          transfer(0, address, '0, flags, keep, acked, aborted);
           if (acked && (read_data & argument) !== data)
             fail($sformatf("read of %04h returned %08h, expected %08h (operation %0d)",
                            address, read_data, data, k));
@@ -528,6 +598,22 @@ module glarus_cfr_tb;
           if (ack_stream_index < argument + LATENCY + 1)
             fail($sformatf("table access acknowledged at sample %0d, before sample %0d left the output",
                            ack_stream_index, argument));
+        end
+        OP_CFG_RESET: begin
+          reset_delay  = int'(data);
+          reset_cycles = argument;
+          fork
+            pulse_cfg_reset(reset_delay, reset_cycles);
+          join_none
+        end
+        OP_CORE_PULSE: begin
+          // between two clk_cfg edges, so only the bridge's asynchronous stages can see it
+          @(posedge clk_cfg);
+          #(1.0);
+          rst_core_n = 1'b0;
+          #(argument / 1000.0);
+          rst_core_n = 1'b1;
+          repeat (int'(data)) @(posedge clk_cfg);
         end
         default: fail($sformatf("unknown operation %0d", code));
       endcase

@@ -38,8 +38,8 @@ CTRL_SHIFT = 40
 
 # expected word
 EXP_VALID = 1 << 32
-EXP_TOLERANT = 1 << 33
 EXP_MUTE_SWITCH = 1 << 34
+EXP_SWITCH = 1 << 35
 
 # register program
 OP_END = 0
@@ -50,15 +50,19 @@ OP_RELEASE = 4
 OP_WAIT_CORE_RELEASE = 5
 OP_WAIT_CFG_RELEASE = 6
 OP_ACK_AFTER = 7
+OP_CFG_RESET = 8
+OP_CORE_PULSE = 9
 
 F_ABORT = 1
 F_ABORT_OK = 2
 F_HELD = 4
 F_IN_RESET = 8
+F_CHAINED = 16
 
 # meta words
 META_FIGURES = 1
 META_TEST_MODE = 2
+META_SWITCH = 4
 
 # ---------------------------------------------------------------------------
 # Settings
@@ -67,7 +71,9 @@ META_TEST_MODE = 2
 THRESHOLD = 1 << 20             # |x| > 0.5
 GAP = 48                        # invalid samples around a CTRL write
 DRAIN = 100                     # quiet samples before a register check of the data path
-RESET_TOLERANCE = 4             # samples after a clk_core release that may still be dropped
+RESET_ENTRY = 2                 # clk_core edges that still run normally after rst_core_n falls
+RESET_DROPPED = 4               # samples dropped after rst_core_n rises
+RESET_DROPPED_TEST_MODE = 2
 PRESET = 4                      # samples in reset at the start of every run
 RUN_CTRL = CTRL_CFR_EN          # unmuted, CFR on, predistorter on
 
@@ -242,11 +248,13 @@ class Run:
         self.ops = []
         self.segments = []
         self.ctrl = CTRL_RESET
-        self.exp_override = {}
+        self.lost_outputs = set()
         self.mute_switch = set()
+        self.switch_windows = []
+        self.alternates = {}
         self.model_invalid = set()
         self.pending_flags = 0
-        self.tolerant_left = 0
+        self.dropped_left = 0
         self.in_core_reset = True
         self.holding = None
         self.tables_dirty = False
@@ -257,6 +265,7 @@ class Run:
         self.last_hold = -1000
         self.last_active = -1000
         self.final = None
+        self.scratch = False
 
         # both resets are asserted from time zero
         self.append([None] * PRESET)
@@ -279,11 +288,10 @@ class Run:
                     if self.tables_dirty:
                         raise AssertionError(f"{self.name}: unmuted sample before tables settle")
                     self.last_active = len(self.entries)
-            if self.in_core_reset or self.tolerant_left:
+            if self.in_core_reset or self.dropped_left:
                 self.model_invalid.add(len(self.entries))
-            if self.tolerant_left:
-                self.exp_override[len(self.entries)] = (0, 0, True)
-                self.tolerant_left -= 1
+            if self.dropped_left:
+                self.dropped_left -= 1
             word |= self.pending_flags | flags | (self.ctrl << CTRL_SHIFT)
             self.pending_flags = 0
             self.entries.append(word)
@@ -359,6 +367,19 @@ class Run:
         self.ctrl = value
         self.mute_switch.update(range(start, start + len(samples)))
 
+    def switch_in_traffic(self, samples, value):
+        """Change CFR_EN or DPD_BYPASS between valid samples. The write is
+        issued once the sample before the window is in, and the new bits
+        take effect at an unknown sample inside the window."""
+        if (value ^ self.ctrl) & CTRL_MUTE or self.ctrl & CTRL_MUTE:
+            raise AssertionError(f"{self.name}: switch_in_traffic keeps the block unmuted")
+        self.wait_sample(self.index() - 1)
+        start = self.append(samples)
+        self.write(ADDR_CTRL, value, deadline=start + len(samples))
+        self.ctrl = value
+        self.switch_windows.append((start, start + len(samples), value))
+        self.meta_flags |= META_SWITCH
+
     # Table loads
 
     def load(self, address, words, indices=None):
@@ -372,8 +393,7 @@ class Run:
         if k - self.last_hold < LATENCY + 8:
             raise AssertionError(f"{self.name}: reset too close to a hold")
         self.account_drops(upto=k)
-        for n in range(max(0, k - LATENCY), k):
-            self.exp_override[n] = (0, 0, False)
+        self.lost_outputs.update(range(max(0, k - LATENCY + RESET_ENTRY), k))
 
     def core_reset(self, length, samples, cfg=False, cfg_release_delay=0, apply_after=None):
         """clk_core reset (and clk_cfg reset with cfg) from the next sample on,
@@ -393,7 +413,7 @@ class Run:
             self.pending_flags |= CFG_RELEASE
         self.core_releases += 1
         self.in_core_reset = False
-        self.tolerant_left = RESET_TOLERANCE
+        self.dropped_left = RESET_DROPPED_TEST_MODE if self.meta_flags & META_TEST_MODE else RESET_DROPPED
         if cfg and cfg_release_delay:
             self.append(samples[length:length + cfg_release_delay])
             self.pending_flags |= CFG_RELEASE
@@ -403,6 +423,24 @@ class Run:
         if apply_after:
             apply_after()
         self.append(samples[length:])
+
+    def cfg_reset_pulse(self, delay, cycles):
+        """clk_cfg reset asserted delay clk_cfg edges after the next
+        transfer is issued, and held over cycles rising edges."""
+        self.op(OP_CFG_RESET, data=delay, aux=cycles)
+        self.regs.reset_cfg()
+        self.cfg_releases += 1
+
+    def core_pulse(self, length_ps, settle):
+        """clk_core reset of length_ps between two clk_cfg edges, while the
+        stream is held, then a wait of settle clk_cfg edges."""
+        if self.holding is None:
+            raise AssertionError(f"{self.name}: core_pulse outside a hold")
+        self.op(OP_CORE_PULSE, data=settle, aux=length_ps)
+        self.regs.reset_core()
+        self.regs.core_reset_seen()
+        self.core_releases += 1
+        self.ctrl = CTRL_RESET
 
     def cfg_reset(self, length, samples):
         self.pending_flags |= CFG_ASSERT
@@ -459,19 +497,62 @@ class Run:
             results.append((start, end, tables, result))
             expected[start:end] = result.output
         assert len(expected) == len(self.entries)
+        switching = set()
+        for start, end, new in self.switch_windows:
+            if not self.scratch:
+                self.resolve_switch(start, end, new, expected)
+            switching.update(range(start, end))
         expected_words = []
         for n, (valid, data) in enumerate(expected):
-            if n in self.exp_override:
-                valid, data, tolerant = self.exp_override[n]
-            else:
-                tolerant = False
-                if n in self.model_invalid:
-                    valid, data = 0, 0
-            expected_words.append((EXP_VALID if valid else 0) | (EXP_TOLERANT if tolerant else 0) |
-                             (EXP_MUTE_SWITCH if n in self.mute_switch else 0) | data)
+            if n in self.lost_outputs or n in self.model_invalid:
+                valid, data = 0, 0
+            expected_words.append((EXP_VALID if valid else 0) |
+                                  (EXP_MUTE_SWITCH if n in self.mute_switch else 0) |
+                                  (EXP_SWITCH if n in switching else 0) | data)
         self.final = (expected_words, results)
         self.check_program()
         return self
+
+    def resolve_switch(self, start, end, new, expected):
+        """Outputs for each sample at which a CTRL change inside a window can
+        land. Before it the output is that of the old bits, at it and one
+        sample later it mixes the two, and from two samples on it is that of
+        the new bits. Nothing else may depend on where it lands."""
+        segment = [b for b in self.segment_bounds() if b[0] <= start and end + 2 <= b[1]]
+        if len(segment) != 1:
+            raise AssertionError(f"{self.name}: switch window at {start} crosses a segment")
+        first, last, tables = segment[0]
+        for n in range(start, end + 2):
+            if not self.entries[n] & VALID or n in self.model_invalid:
+                raise AssertionError(f"{self.name}: invalid sample {n} around a switch window")
+        saved = self.entries[start:end]
+
+        def outputs(landing):
+            for n in range(landing, end):
+                self.entries[n] = (self.entries[n] & ~(0xF << CTRL_SHIFT)) | (new << CTRL_SHIFT)
+            result = self.simulate_segment(first, last, tables).output
+            self.entries[start:end] = saved
+            return [data for _, data in result]
+
+        old_out = outputs(end)
+        new_out = outputs(start)
+        if old_out[:start - first] != new_out[:start - first]:
+            raise AssertionError(f"{self.name}: outputs before the switch window at {start} depend on it")
+        mixed = {}
+        for landing in range(start + 1, end):
+            out = outputs(landing)
+            k = landing - first
+            if out[:k] != old_out[:k] or out[k + 2:] != new_out[k + 2:]:
+                raise AssertionError(f"{self.name}: switch at {landing} changes more than two outputs")
+            if out[k] == old_out[k]:
+                raise AssertionError(f"{self.name}: switch at {landing} is not seen at the output")
+            mixed.setdefault(landing, [0, 0])[0] = out[k]
+            mixed.setdefault(landing + 1, [0, 0])[1] = out[k + 1]
+        for n in range(start, end + 2):
+            first_mix, second_mix = mixed.get(n, (0, 0))
+            self.alternates[n] = (first_mix, second_mix, new_out[n - first])
+        for n in range(end, last):
+            expected[n] = (expected[n][0], new_out[n - first])
 
     def check_program(self):
         holds = [n for n, w in enumerate(self.entries) if w & ELASTIC]
@@ -518,10 +599,18 @@ class Run:
                 f.write(f"{word:011x}\n")
         with open(os.path.join(directory, f"{self.name}.exp.hex"), "w") as f:
             f.write(header)
-            f.write("// [34] mute may start here, [33] tvalid may lag a reset, [32] tvalid, [31:0] tdata,"
+            f.write("// [35] CTRL change may land here, [34] mute may start here, [32] tvalid, [31:0] tdata,"
                     " 74 cycles after the input\n")
             for word in expected_words:
                 f.write(f"{word:09x}\n")
+        if self.alternates:
+            with open(os.path.join(directory, f"{self.name}.alt.hex"), "w") as f:
+                f.write(header)
+                f.write("// @sample, then [95:64] output with the new CTRL bits, [63:32] output one sample"
+                        " after the change, [31:0] output at the change\n")
+                for n in sorted(self.alternates):
+                    first_mix, second_mix, new = self.alternates[n]
+                    f.write(f"@{n:x}\n{new:08x}{second_mix:08x}{first_mix:08x}\n")
         with open(os.path.join(directory, f"{self.name}.ops.hex"), "w") as f:
             f.write(header)
             f.write("// [95:88] operation, [87:80] flags, [79:64] address, [63:32] data, [31:0] argument\n")
@@ -587,6 +676,16 @@ def capacity_traffic(rng, count, num_pulse_gen, start_gap=40, end_gap=40, low=0.
     return samples, centres
 
 
+def ring_traffic(rng, count, low, high):
+    """Samples of random phase with magnitudes between low and high."""
+    samples = []
+    for _ in range(count):
+        radius = rng.uniform(low, high)
+        angle = rng.uniform(-math.pi, math.pi)
+        samples.append((quantize(radius * math.cos(angle)), quantize(radius * math.sin(angle))))
+    return samples
+
+
 def sparse_traffic(rng, count, spacing, start_gap=20, end_gap=20, centred=True):
     samples = background(rng, count)
     n = start_gap
@@ -615,8 +714,11 @@ def used_entries(run):
             scale.add(c["index"])
         for job in result.jobs:
             pulse.add((job["generator"], job["phase"]))
+        switching = set()
+        for first, last, _ in run.switch_windows:
+            switching.update(range(first, last))
         for s in range(end - start):
-            if result.valid[s] and not result.mute[s] and not result.bypass[s]:
+            if result.valid[s] and not result.mute[s] and (not result.bypass[s] or start + s in switching):
                 for tap in range(3):
                     gain[tap].add(result.index[s])
     return scale, pulse, gain
@@ -655,6 +757,7 @@ def two_pass(build, name, context, seed, summary):
     """Build once on a scratch run with every table in place to find the
     entries the stream reads, then again loading only those."""
     plan = Run(name, context.num_pulse_gen, seed, summary)
+    plan.scratch = True
     standard_tables(plan, context)
     build(plan, context, None)
     plan.finish()
@@ -882,12 +985,45 @@ def build_control(run, context, plan):
     quiet_before = background(rng, 80)
     window = background(rng, 40)
     muted_after = background(rng, 30)
+
+    # changes between valid samples, each window below the threshold but for
+    # the peaks placed in it
+    lead = sparse_traffic(rng, 90, 15, start_gap=4, end_gap=4)[0]
+    bypass_on = ring_traffic(rng, GAP, 0.2, 0.45)
+    place(bypass_on, 12, peak_triple(int(0.8 * 0.8 * (1 << 22)), 90000, 60000, 0.7))
+    place(bypass_on, 30, peak_triple(int(0.75 * 0.75 * (1 << 22)), 50000, 80000, -2.1))
+    between = sparse_traffic(rng, 90, 15, start_gap=4, end_gap=4)[0]
+    bypass_off = ring_traffic(rng, GAP, 0.2, 0.45)
+    place(bypass_off, 20, peak_triple(int(0.85 * 0.85 * (1 << 22)), 70000, 70000, 2.6))
+    around_peak = ring_traffic(rng, 60 + GAP, 0.2, 0.45)
+    place(around_peak, 59, peak_triple(int(0.9 * 0.9 * (1 << 22)), 80000, 110000, 1.2))
+    cfr_off = ring_traffic(rng, 60, 0.5, 0.98)
+    large = ring_traffic(rng, GAP + 40, 0.5, 0.98)
+
     run.hold()
     initial_load(run, context, plan)
     run.release()
     for setting, samples in zip(settings, pieces):
         run.set_ctrl(setting)
         run.append(samples)
+
+    # DR-8: DPD_BYPASS set and cleared between valid samples, so that the
+    # products of samples on either side of the change meet in one output
+    run.set_ctrl(RUN_CTRL)
+    run.append(lead)
+    run.switch_in_traffic(bypass_on, RUN_CTRL | CTRL_DPD_BYPASS)
+    run.append(between)
+    run.switch_in_traffic(bypass_off, RUN_CTRL)
+
+    # CFR_EN cleared from the sample after a peak at the earliest, so that the
+    # later half of its pulse meets samples that entered with CFR off
+    run.append(around_peak[:60])
+    run.switch_in_traffic(around_peak[60:], CTRL_DPD_BYPASS)
+    run.append(cfr_off)
+
+    # full-scale magnitudes, predistorter on again with CFR off
+    run.switch_in_traffic(large[:GAP], 0)
+    run.append(large[GAP:])
 
     # MUTE landing between two valid samples, whose predistorter taps still hold data
     run.set_ctrl(RUN_CTRL)
@@ -1058,6 +1194,18 @@ def build_tables(run, context, plan):
     # reset values
     for address in (ADDR_CTRL, ADDR_STATUS, ADDR_THRESHOLD, ADDR_DROP_COUNT, ADDR_BRIDGE_STATUS):
         run.read(address)
+
+    # back to back with cfg_req held, bridge status and core in either order
+    # CORE_RESET_SEEN is still set, so a status answer given twice is seen
+    pairs = [(ADDR_ID, None), (ADDR_BRIDGE_STATUS, None), (ADDR_THRESHOLD, 0x00C35A), (ADDR_THRESHOLD, None),
+             (ADDR_BRIDGE_STATUS, None), (ADDR_CTRL, CTRL_MUTE), (ADDR_CTRL, None), (ADDR_BRIDGE_STATUS, 0),
+             (ADDR_ID, None), (ADDR_GAIN[0] + 0x77, 0x5A3CC3A5), (ADDR_GAIN[0] + 0x77, None),
+             (ADDR_BRIDGE_STATUS, None), (ADDR_CTRL, CTRL_RESET), (ADDR_BRIDGE_STATUS, None), (ADDR_CTRL, None)]
+    for address, data in pairs:
+        if data is None:
+            run.read(address, flags=F_CHAINED)
+        else:
+            run.write(address, data, flags=F_CHAINED)
     run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
     run.read(ADDR_BRIDGE_STATUS)
 
@@ -1216,11 +1364,25 @@ def build_reset_core(run, context, plan):
     run.append([None] * DRAIN)
     run.drop_check()
 
+    # a clk_core reset shorter than a clk_cfg cycle is still recorded
+    run.hold()
+    run.write(ADDR_BRIDGE_STATUS, model.BRIDGE_CORE_RESET_SEEN)
+    run.read(ADDR_BRIDGE_STATUS)
+    run.core_pulse(1500, 8)
+    for address in (ADDR_BRIDGE_STATUS, ADDR_CTRL, ADDR_THRESHOLD, ADDR_DROP_COUNT):
+        run.read(address)
+    run.release()
+
 
 def build_reset_cfg(run, context, plan):
     rng = run.rng
+    cut_words = [(ADDR_GAIN[1] + 0x5A, 0x1111AAAA, ADDR_GAIN[2] + 0xA5, 0x2222BBBB, 6),
+                 (ADDR_GAIN[0] + 0x33, 0x3333CCCC, ADDR_GAIN[1] + 0xCC, 0x4444DDDD, 1)]
     run.hold()
     initial_load(run, context, plan)
+    for cut, cut_word, taken, taken_word, _ in cut_words:
+        run.write(cut, cut_word)
+        run.write(taken, taken_word)
     run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
     run.read(ADDR_BRIDGE_STATUS)
     run.release()
@@ -1260,6 +1422,24 @@ def build_reset_cfg(run, context, plan):
     run.read(ADDR_CTRL)
     run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
     run.append(reset_traffic(rng, 200))
+
+    # a table write issued while unmuted samples still drain, cut by a clk_cfg
+    # reset of three cycles, with a write to another table word in the first
+    # cycle after it; first held in the core, then before the core has seen it
+    for cut, cut_word, taken, taken_word, delay in cut_words:
+        run.mute_in_traffic(reset_traffic(rng, 40, peaks=False), muted)
+        run.append(reset_traffic(rng, 60, peaks=False))
+        run.cfg_reset_pulse(delay, 3)
+        run.write(cut, ~cut_word, flags=F_ABORT, apply=False)
+        run.op(OP_WAIT_CFG_RELEASE, aux=run.cfg_releases)
+        run.write(taken, ~taken_word)
+        run.read(taken)
+        run.read(cut)
+        run.read(ADDR_BRIDGE_STATUS)
+        run.hold()
+        run.release()
+        run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
+        run.append(reset_traffic(rng, 100))
     run.append([None] * DRAIN)
     run.drop_check()
 
