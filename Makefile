@@ -30,7 +30,7 @@ ORFS_BASE   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SYNTH  = $(ORFS_BASE) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 ORFS        = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts grt route finish signoff own-checks
+.PHONY: all synth floorplan place cts grt route finish signoff views own-checks
 .PHONY: place-report unit-cells outline check-floorplan clean
 all: finish
 
@@ -117,6 +117,23 @@ signoff: finish
 	$(MAKE) --no-print-directory own-checks
 
 # ---------------------------------------------------------------------------
+# Hand-off views
+# ---------------------------------------------------------------------------
+
+HANDOFF     := $(VIEWS)/views
+VIEW_SCRIPT := DATABASE=$(VIEWS)/final.odb GDS=$(VIEWS)/final.gds VIEWS_DIR=$(HANDOFF) \
+               PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+               openroad -no_init -no_splash -threads 4 -exit scripts/write_views.tcl
+
+# Layout views, then the SPEF and Liberty of each corner in a session of its own
+views: finish
+	rm -rf $(HANDOFF)
+	$(VIEW_SCRIPT)
+	CORNER=SS $(VIEW_SCRIPT)
+	CORNER=TT $(VIEW_SCRIPT)
+	CORNER=FF $(VIEW_SCRIPT)
+
+# ---------------------------------------------------------------------------
 # Reports
 # ---------------------------------------------------------------------------
 
@@ -155,7 +172,7 @@ OWN_DIR      := $(BUILD)/own_checks
 OWN_NETLIST  := $(OWN_DIR)/$(basename $(notdir $(OWN_ODB))).v
 CELL_MODELS  := $(OWN_DIR)/asap7_cells.v
 OWN_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
-OWN_CHECKS   := scan-shift clock-tree cell-mix netlist-latency reset-xcheck
+OWN_CHECKS   := scan-shift clock-tree cell-mix netlist-latency reset-xcheck reset-paths
 
 .PHONY: $(OWN_CHECKS)
 
@@ -191,3 +208,7 @@ netlist-latency: $(OWN_NETLIST) $(CELL_MODELS)
 
 reset-xcheck:
 	FLOW_HOME=$(FLOW_HOME) scripts/reset_xcheck.sh
+
+reset-paths: $(OWN_NETLIST)
+	python3 scripts/reset_paths.py $(VIEWS)/synth.v
+	python3 scripts/reset_paths.py $(OWN_NETLIST)

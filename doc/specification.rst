@@ -514,27 +514,33 @@ of the east edge, and the north pins in the gaps between the north macros.
 7.4 Power grid
 --------------
 
-The grid has M1 and M2 rails, M5 and M6 straps over the whole core that also
-cross the RAMs' M4 supply pins, and M7, M8 and M9 straps, with the block's
-supply pins on M9. Signals use M2 to M7, and M8 and M9 carry only power. The
-straps are given in the following table, each layer with one VDD and one VSS
-strap per pitch.
+The grid has M1 and M2 rails, M5 and M6 straps over the logic, denser M5
+straps over each RAM that meet its M4 supply rails, and M7 straps that are
+the block's supply pins. M8 and M9 are left to the SoC, whose M8 straps cross
+the M7 pins and feed the block there. Signals use M2 to M7. The straps are
+given in the following table, each row with one VDD and one VSS strap per
+pitch.
 
-=======  ==========  ============  ==========  ===========
-Layer    Direction   Width (um)    Pitch (um)  Use
-=======  ==========  ============  ==========  ===========
-M1, M2   horizontal  0.018         0.54        cell rails
-M5       vertical    0.120         5.40        RAM M4 pins
-M6       horizontal  0.288         5.40
-M7       vertical    0.544         10.80
-M8       horizontal  1.600         21.60
-M9       vertical    1.600         21.60       block pins
-=======  ==========  ============  ==========  ===========
+=======  ==========  ==========  ==========  ===============================
+Layer    Direction   Width (um)  Pitch (um)  Use
+=======  ==========  ==========  ==========  ===============================
+M1, M2   horizontal  0.018       0.54        cell rails
+M5       vertical    0.120       5.40        over the logic
+M5       vertical    0.120       0.768       over each RAM, to its M4 rails
+M6       horizontal  0.288       5.40
+M7       vertical    0.544       10.80       block pins
+=======  ==========  ==========  ==========  ===============================
 
 The static drop limit is 3% per rail, 21 mV at 0.7 V. The RAMs add 2.0 mW each
 and the delay RAM 2.5 mW, 16.5 mW in all, and the logic was estimated at 25 to
 40 mW at TT, so 60 to 80 mA flows on each rail. The drop is taken from the
-sign-off run's power and IR checks, fed at the M9 block pins.
+sign-off run's power and IR checks, fed only where the SoC's M8 straps cross
+the M7 pins of the same net (section 3 of the Glarus-CFR Integration Notes).
+
+The drop analysis draws each RAM's current at the macro's centre. With only
+the 5.4 um core straps over the RAMs, a single V4 near the delay RAM's centre
+carried its VSS current, and the third routed build read 3.46% on VSS. The
+RAM straps give every M4 rail a via within 0.4 um of any point.
 
 8. Test
 =======
@@ -556,10 +562,9 @@ scan_out has a false path with the same reason. Both are timed in shift mode.
 9. RTL freeze
 =============
 
-The RTL is frozen at commit 39d4565 with ``NUM_PULSE_GEN`` = 3. The routed
-runs since then called for no RTL change, because their misses are repaired
-in the layout or the power grid. The frozen outline, from the first
-synthesis at 52.8% utilization, is given in the following table.
+The RTL is frozen at commit 39d4565 with ``NUM_PULSE_GEN`` = 3. The frozen
+outline, from the first synthesis at 52.8% utilization, is given in the
+following table.
 
 ===========  ==========  ===========  ===========
 Outline      Width (um)  Height (um)  Area (um2)
@@ -570,3 +575,14 @@ Core         198.72      99.36        19,744.82
 
 A later RTL change needs a reason from a report, a review or a failing test,
 and goes through the same bench, coverage and mutants checks.
+
+The changes since the freeze are listed in the following table.
+
+=======  ==========================================  ==============================
+Commit   Change                                      Reason
+=======  ==========================================  ==============================
+2c3123f  Two flip-flops after each reset              review finding DR-12: the
+         synchronizer, ahead of every synchronous     asynchronous assertion edge
+         reset and clock-gate enable                  reached D pins and an ICG
+                                                      enable
+=======  ==========================================  ==============================

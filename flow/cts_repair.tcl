@@ -149,6 +149,29 @@ foreach bterm [$block getBTerms] {
 }
 
 # ---------------------------------------------------------------------------
+# Unloaded buffers
+# ---------------------------------------------------------------------------
+
+# Setup repair during placement leaves a few buffers whose loads it later
+# gave to another driver. They drive nothing and are removed. The tree
+# builder's dummy loads have no output net and stay.
+set removed 0
+foreach inst [$block getInsts] {
+  if {![string match BUF* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set output [$inst findITerm Y]
+  set net [$output getNet]
+  if {$net eq "NULL" || [llength [$net getBTerms]] > 0 || [llength [$net getITerms]] > 1} {
+    continue
+  }
+  odb::dbInst_destroy $inst
+  odb::dbNet_destroy $net
+  incr removed
+}
+puts "cts_repair: $removed unloaded buffers removed"
+
+# ---------------------------------------------------------------------------
 # Constraints against the built tree
 # ---------------------------------------------------------------------------
 

@@ -1,0 +1,183 @@
+# ---------------------------------------------------------------------------
+# write_views.tcl    Hand-off views of the routed block
+# ---------------------------------------------------------------------------
+#
+# Usage: openroad -exit -no_init -threads 4 scripts/write_views.tcl, with
+# DATABASE, GDS, VIEWS_DIR, PROJECT_ROOT and FLOW_HOME in the environment.
+# Without CORNER it writes the GDS, LEF, netlist and SDC, and with CORNER set
+# to SS, TT or FF the SPEF and Liberty of that corner.
+
+set views $::env(VIEWS_DIR)
+set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+set platform_dir $::env(FLOW_HOME)/platforms/asap7
+set func_sdc $::env(PROJECT_ROOT)/constraints/glarus_cfr_func.sdc
+file mkdir $views
+
+proc begin_view {path} {
+  file delete -force $path
+  return [clock milliseconds]
+}
+
+proc end_view {path start} {
+  if {![file isfile $path] || [file size $path] == 0} {
+    error "write_views: [file tail $path] was not written"
+  }
+  puts [format "write_views: %-22s %11d bytes %7.1f s" [file tail $path] [file size $path] \
+    [expr {([clock milliseconds] - $start) / 1000.0}]]
+}
+
+# ---------------------------------------------------------------------------
+# Layout, netlist and constraints
+# ---------------------------------------------------------------------------
+
+if {$corner eq ""} {
+  read_db $::env(DATABASE)
+  set block [ord::get_db_block]
+
+  # GDS
+  set gds $views/glarus_cfr.gds
+  set start [begin_view $gds]
+  file copy $::env(GDS) $gds
+  end_view $gds $start
+
+  # Abstract
+  # Each layer that holds any shape is obstructed over the whole block, so the
+  # top routes across it only on layers that the block leaves empty.
+  set lef $views/glarus_cfr.lef
+  set start [begin_view $lef]
+  write_abstract_lef -bloat_occupied_layers $lef
+  end_view $lef $start
+
+  # Pins of the abstract
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set pins {}
+  foreach {match name use layer} [regexp -all -inline \
+                                    {PIN (\S+)\s+DIRECTION \S+ ;\s+USE (\S+) ;\s+PORT\s+LAYER (\S+) ;} $text] {
+    dict set pins $name [list $use $layer]
+  }
+  set supplies {}
+  foreach bterm [$block getBTerms] {
+    set name [$bterm getName]
+    set type [[$bterm getNet] getSigType]
+    if {![dict exists $pins $name]} {
+      error "write_views: terminal $name has no pin shape in the abstract"
+    }
+    lassign [dict get $pins $name] use layer
+    if {$type ni {POWER GROUND}} {
+      continue
+    }
+    if {$use ne $type} {
+      error "write_views: supply pin $name has USE $use in the abstract"
+    }
+    dict lappend supplies $type "$name on $layer"
+  }
+  if {![dict exists $supplies POWER] || ![dict exists $supplies GROUND]} {
+    error "write_views: the block has no power or no ground terminal"
+  }
+  puts "write_views: [dict size $pins] pins, supplies [join [concat {*}[dict values $supplies]] {, }]"
+
+  # Netlist
+  # Taps, fillers and decaps have no signal pins and no Liberty function, so
+  # they are left out. The GDS holds them.
+  set physical {}
+  foreach library [[ord::get_db] getLibs] {
+    foreach master [$library getMasters] {
+      set signal_pins 0
+      foreach mterm [$master getMTerms] {
+        if {[$mterm getSigType] ni {POWER GROUND}} {
+          incr signal_pins
+        }
+      }
+      if {$signal_pins == 0} {
+        lappend physical [$master getName]
+      }
+    }
+  }
+  set netlist $views/glarus_cfr.v
+  set start [begin_view $netlist]
+  write_verilog -remove_cells $physical $netlist
+  end_view $netlist $start
+
+  # Functional constraints as signed off
+  set sdc $views/glarus_cfr.sdc
+  set start [begin_view $sdc]
+  file copy $func_sdc $sdc
+  end_view $sdc $start
+  exit
+}
+
+# ---------------------------------------------------------------------------
+# Parasitics and timing model at one corner
+# ---------------------------------------------------------------------------
+
+# Each corner has a session of its own, because with several loaded the fast
+# model gets the slow corner's clock arrivals.
+if {$corner ni {SS TT FF}} {
+  error "write_views: CORNER is $corner, not SS, TT or FF"
+}
+
+suppress_message STA 1212
+set library_dir $platform_dir/lib/NLDM
+foreach {group release} {AO 211120.lib.gz INVBUF 220122.lib.gz OA 211120.lib.gz SIMPLE 211120.lib.gz SEQ 220123.lib} {
+  foreach flavour {LVT RVT SLVT} {
+    read_liberty $library_dir/asap7sc7p5t_${group}_${flavour}_${corner}_nldm_$release
+  }
+}
+
+# The RAMs have a typical view only, which serves every corner.
+read_liberty $library_dir/fakeram7_256x32.lib
+read_liberty $library_dir/fakeregfile_64x64.lib
+
+read_db $::env(DATABASE)
+set block [ord::get_db_block]
+
+# SPEF
+# The kit has one set of extraction rules, so the maximum, nominal and
+# minimum RC corners are the same extraction.
+source $platform_dir/setRC.tcl
+set spef $views/glarus_cfr_[dict get {SS max TT nom FF min} $corner].spef
+set start [begin_view $spef]
+define_process_corner -ext_model_index 0 X
+extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+write_spef $spef
+end_view $spef $start
+
+# Liberty
+set suffix [string tolower $corner]
+set liberty $views/glarus_cfr_$suffix.lib
+set start [begin_view $liberty]
+read_spef $spef
+report_parasitic_annotation
+
+# write_timing_model counts the driving cell of each input, the clock ports'
+# too, into every arc. The functional constraints are read without it.
+set file [open $func_sdc]
+set constraints [read $file]
+close $file
+regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
+set channel [file tempfile model_sdc glarus_cfr_model.sdc]
+puts $channel $constraints
+close $channel
+set ::clock_tree_built 1
+read_sdc $model_sdc
+file delete $model_sdc
+set_propagated_clock [all_clocks]
+
+write_timing_model -library_name glarus_cfr_$suffix $liberty
+
+# The model lists the supply terminals as signal inputs. They are taken out,
+# so that its pins are those of the RTL, as in the RAM views.
+set file [open $liberty]
+set text [read $file]
+close $file
+foreach bterm [$block getBTerms] {
+  if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
+    regsub [format {\n *pin\("%s"\) \{[^\}]*\}} [$bterm getName]] $text {} text
+  }
+}
+set file [open $liberty w]
+puts -nonewline $file $text
+close $file
+end_view $liberty $start
