@@ -42,11 +42,11 @@ The findings are listed in the following table.
        and +1/2 at positions 0 and 7, peaks 64 samples apart on a full set
        of generators.
    * - DR-2
-     - Comparing 4|a| with 1 and 3 times 2b put the decision points at
-       |d| = 1/4 and 3/4. m = 0.50, 0.64, 0.30 gave d = -0.208, rounded to 0
+     - Comparing ``4|a|`` with 1 and 3 times 2b put the decision points at
+       ``|d|`` = 1/4 and 3/4. m = 0.50, 0.64, 0.30 gave d = -0.208, rounded to 0
        instead of -1/4.
      - medium
-     - Compare 4|a| with b2 and 3 b2, b2 being the negated second difference,
+     - Compare ``4|a|`` with b2 and 3 b2, b2 being the negated second difference,
        ties away from zero.
      - Model test sweeping d across every decision point. Bench run
        ``windows`` on each side of 1/8 and 3/8.
@@ -54,8 +54,8 @@ The findings are listed in the following table.
      - The gain tables were indexed by squared magnitude, so I = 0.5, Q = 0
        read entry 64 instead of 128.
      - high
-     - Index min(255, floor(256 |y|)), the exact integer square root of
-       floor(65536 |y|^2), in three stages.
+     - Index ``min(255, floor(256 |y|))``, the exact integer square root of
+       ``floor(65536 |y|^2)``, in three stages.
      - Bench run ``gain_index`` with magnitudes on both sides of several
        index boundaries and a gain table whose entries all differ.
    * - DR-4
@@ -132,8 +132,73 @@ The findings are listed in the following table.
      - ``signoff run --early`` in both modes, checks constrained, sdc and
        exceptions.
 
+   * - DR-12
+     - The reset synchronizer's output asserts asynchronously and drove the
+       synchronous resets and the register file's clock-gate enable. A
+       reset falling just before a clock edge during a table read could
+       clear some state bits and not others (READ becoming WRITE for a
+       cycle), and could change an ICG enable while its latch was open.
+     - high
+     - The synchronizer's output passes two ordinary flip-flops, whose
+       output alone drives synchronous resets and gate enables. A gate whose
+       flip-flops have a reset is open during reset.
+     - Own check ``reset-paths`` on the synthesized and final netlists (it
+       fails on the netlist of the earlier RTL). Bench runs ``reset_core``,
+       ``reset_cfg``, ``reset_both`` and ``test_mode`` with the new reset
+       edges, exactly.
+   * - DR-13
+     - "Finishes or drops" let a core that held a table write across a
+       clk_cfg reset perform it later and raise a response that the bridge
+       could take for the next write, which was then never performed.
+     - medium
+     - One rule: the core performs an access only while its synchronized
+       request is high and abandons a held access when it falls. After a
+       clk_cfg reset the bridge waits for the response to fall. The RTL
+       already worked this way.
+     - Bench run ``reset_cfg``: a table write held by the drain rule, a
+       three-cycle clk_cfg reset, and the next write issued as it ends, in
+       a held and a not-yet-held variant.
+   * - DR-14
+     - The block's M8 and M9 straps and its supply pins on M9 would collide
+       with the SoC's grid on the same layers, or leave the pins unreachable
+       if the SoC cut its grid around the block. Block checks fed at ideal
+       M9 pins would not show it.
+     - high
+     - The grid ends at M7, where the supply pins are. M8 and M9 carry only
+       the SoC's grid. The drop is analysed fed only at the crossings of the
+       SoC's M8 straps with the M7 pins.
+     - Floorplan check in CI (pins on M7, no supply shape on M8 or M9). The
+       sign-off ``ir`` check with the crossings as its only sources.
+   * - DR-15
+     - Nothing said whether cfg_req may stay high between transfers. A
+       bridge that answered BRIDGE_STATUS from its own port register could
+       answer it twice and give status data for the next core read.
+     - medium
+     - The interface states that the host may hold cfg_req, and that the
+       bridge ignores the port samples taken up to the edge at which the
+       host samples cfg_ack. The RTL already skipped them.
+     - Bench run ``tables``: 15 chained transfers, BRIDGE_STATUS and core
+       reads in both orders, writes followed by reads.
+   * - DR-16
+     - Across a change of DPD_BYPASS or CFR_EN the plan allowed two readings:
+       the new setting acting on the whole output, or only on the sample's
+       own terms. The detector, canceller, predistorter and model could each
+       follow a different one.
+     - medium
+     - Each sample's bit acts on its own terms only. A bypassed sample's
+       products use G0 = 1, G1 = G2 = 0, so the next two outputs still hold
+       the earlier setting's P1 and P2. An accepted pulse is subtracted in
+       full whatever the later samples' CFR_EN.
+     - Bench run ``control``: DPD_BYPASS set and cleared in mid-traffic and
+       CFR_EN cleared just after a peak, bit-exact against the model.
+
 3. Changes after the review
 ===========================
+
+Findings DR-12 to DR-16 came from a second review of the plan, in which the
+plan and the requirements were read without running anything. DR-13, DR-15
+and DR-16 held for the plan, whose text allowed the fault, but the RTL
+already behaved as the fix now states, so only the documents changed.
 
 Three changes were made to the reviewed plan after the first synthesis and
 placement. They have not been through the same independent review yet.
