@@ -338,8 +338,9 @@ set. They can be written and read only while CTRL.MUTE is 1:
   A table-set read with MUTE at 0 returns 0. Both are acknowledged at once.
 * With MUTE at 1, a table-set access is held (no acknowledge) until every
   sample that entered with MUTE at 0 has left the output register. The core
-  counts 75 cycles from the last such sample, so the first table RAM access
-  comes 76 to 77 cycles after that sample was in the input register.
+  counts 75 cycles from the last cycle in which the input register held
+  MUTE = 0, whether or not its sample was valid, so the first table RAM
+  access comes 76 to 77 cycles after that cycle.
 
 Each table RAM is single-port. A table access takes its port for one cycle
 ahead of the data path's read. Because only muted samples are in flight
