@@ -111,9 +111,12 @@ finish: route
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole build to GDS, the sign-off command and the project's own checks
+# The whole build to GDS, the sign-off command and the project's own checks.
+# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+SIGNOFF_FLAGS ?=
+
 signoff: finish
-	signoff run signoff/glarus_cfr.toml -j $(NUM_CORES) --out $(BUILD)/signoff/glarus_cfr
+	signoff run signoff/glarus_cfr.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/glarus_cfr
 	$(MAKE) --no-print-directory own-checks
 
 # ---------------------------------------------------------------------------
