@@ -53,8 +53,9 @@ block's internal hold 4 to 6 ps worse than the block alone. The RAM clock
 pins are sinks of the block's own ``clk_core`` tree and need nothing from the
 SoC.
 
-The scan ports are timed in shift mode only. In func mode ``scan_en`` and
-``test_mode`` must be held at 0.
+The scan ports are timed in shift mode only, by the block's own sign-off. In
+func mode ``scan_en`` and ``test_mode`` must be held at 0, and the timing
+models, which are written in func mode, have no arcs for the scan inputs.
 
 3. Power
 ========
