@@ -412,6 +412,11 @@ captured at edges 1 to 4 are dropped (1 and 2 in test mode), and the sample
 captured at edge 5 is the first one processed. Its output leaves 74 edges
 later.
 
+At power-up the flip-flops hold unknown values, and the reset pins must be
+low with both clocks running. Until edge 3 of each clock the ports of that
+domain are undefined, so m_axis_tvalid, m_axis_tdata, cfg_ack and cfg_rdata
+can show any value there. From edge 3 they hold their reset values.
+
 The effect of each reset is listed in the following table.
 
 =============================  ==============================================
