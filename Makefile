@@ -31,7 +31,7 @@ ORFS_SYNTH  = $(ORFS_BASE) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 ORFS        = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all synth floorplan place cts grt route finish signoff views own-checks
-.PHONY: place-report unit-cells outline check-floorplan clean
+.PHONY: picture place-report unit-cells outline check-floorplan clean
 all: finish
 
 # ---------------------------------------------------------------------------
@@ -153,6 +153,13 @@ outline:
 	  | grep -E '^(#|export)' | tee $(BUILD)/reports/outline.txt
 
 # Placed functional timing at SS and a picture of the placement.
+# Picture of the routed block; runs/routed.png, which the README shows, is made here
+picture:
+	mkdir -p $(BUILD)/reports
+	DATABASE=$(VIEWS)/final.odb PICTURE=$(abspath $(BUILD))/reports/routed.png QT_QPA_PLATFORM=offscreen \
+	  openroad -no_init -no_splash -threads 4 -gui -exit scripts/layout_picture.tcl
+	convert $(BUILD)/reports/routed.png -resize 1000x -colors 32 runs/routed.png
+
 place-report:
 	mkdir -p $(BUILD)/reports
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl \

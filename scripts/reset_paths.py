@@ -281,9 +281,26 @@ def check(design):
                 for bit in bits:
                     loads.setdefault(design.find(bit), []).append((index, pin))
 
+    drivers = {}
+    for index, nets in enumerate(outputs):
+        for net in nets:
+            drivers[net] = index
+
     def clock(index):
+        """The clock net above the tree's buffers and inverters."""
         bits = design.cells[index][2].get("CLK")
-        return design.find(bits[0]) if bits else None
+        if not bits:
+            return None
+        net = design.find(bits[0])
+        for _ in range(256):
+            driver = drivers.get(net)
+            if driver is None:
+                return net
+            _, cell, pins = design.cells[driver]
+            if not cell.startswith(CHAIN_CELLS) or is_sequential(cell) or "A" not in pins:
+                return net
+            net = design.find(pins["A"][0])
+        raise NetlistError(f"clock of {design.cells[index][0]} does not end in 256 cells")
 
     def first_stage(index):
         """A flop whose output, through inverters and buffers only, drives the
