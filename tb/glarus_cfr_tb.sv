@@ -57,6 +57,9 @@ module glarus_cfr_tb;
   // clk_cfg edges after rst_cfg_n falls that still run normally
   localparam int CFG_RESET_ENTRY = 2;
 
+  // first edge of each clock whose port values are defined after power-up
+  localparam int POWER_UP_EDGE = 3;
+
   logic [31:0] meta     [0:15];
   logic [43:0] stimulus [0:MAX_SAMPLES-1];
   logic [35:0] expected [0:MAX_SAMPLES-1];
@@ -372,7 +375,7 @@ module glarus_cfr_tb;
       cycle++;
 
       // outputs of the previous rising edge
-      if (cycle > 4) check_output();
+      if (cycle >= POWER_UP_EDGE) check_output();
 
       // next input
       word = (index < samples) ? stimulus[index] : '0;
@@ -429,14 +432,17 @@ module glarus_cfr_tb;
   int          reset_delay        = 0;
   int          reset_cycles       = 0;
 
+  int          cfg_edges          = 0;
+
   always @(posedge clk_cfg) begin
+    if (cfg_edges < POWER_UP_EDGE) cfg_edges++;
     if (!rst_cfg_n) cfg_edges_in_reset++;
     else cfg_edges_in_reset = 0;
   end
 
   // port rules, seen between rising edges
   always @(negedge clk_cfg) begin
-    if (loaded && $realtime > CFG_FIRST) begin
+    if (loaded && cfg_edges >= POWER_UP_EDGE) begin
       if (!rst_cfg_n && cfg_edges_in_reset >= CFG_RESET_ENTRY + 1 && cfg_ack !== 1'b0)
         fail("cfg_ack is not low while clk_cfg's domain is in reset");
       if (cfg_ack !== 1'b1 && cfg_rdata !== 32'h0)

@@ -131,10 +131,10 @@ module reset_xcheck;
     rst_core_n = held_off;
     rst_cfg_n  = held_off;
 
-    // outputs are judged once each reset has had a few edges to act
+    // ports are defined from edge 3 of their clock after power-up
     fork
       begin
-        repeat (4) @(posedge clk_core);
+        repeat (3) @(posedge clk_core);
         checking_core = 1'b1;
       end
       begin

@@ -266,6 +266,7 @@ class Run:
         self.last_active = -1000
         self.final = None
         self.scratch = False
+        self.loaded = {}
 
         # both resets are asserted from time zero
         self.append([None] * PRESET)
@@ -336,6 +337,9 @@ class Run:
             if self.holding is None and not unchanged:
                 self.tables_dirty = True
         self.op(OP_WRITE, flags, address, data, deadline)
+        performed = apply and self.regs.ctrl & CTRL_MUTE and not flags & (F_ABORT | F_ABORT_OK)
+        if performed and self.table_word(address):
+            self.loaded.setdefault(address, self.index())
         if apply:
             self.regs.write(address, data)
 
@@ -344,7 +348,14 @@ class Run:
             self.account_drops()
         if expect is None:
             expect = self.regs.read(address)
+        unknown = self.table_word(address) and address not in self.loaded and not self.scratch
+        if unknown and self.regs.ctrl & CTRL_MUTE:
+            raise AssertionError(f"{self.name}: read of table word {address:04x} that was never loaded")
         self.op(OP_READ, flags, address, expect & mask, mask)
+
+    def table_word(self, address):
+        slot = self.regs.table_slot(address)
+        return slot is not None and slot[0] != "threshold"
 
     def set_ctrl(self, value, gap=GAP):
         """Change CTRL inside a run of invalid samples."""
@@ -511,6 +522,8 @@ class Run:
                                   (EXP_SWITCH if n in switching else 0) | data)
         self.final = (expected_words, results)
         self.check_program()
+        if not self.scratch:
+            self.check_loads()
         return self
 
     def resolve_switch(self, start, end, new, expected):
@@ -553,6 +566,28 @@ class Run:
             self.alternates[n] = (first_mix, second_mix, new_out[n - first])
         for n in range(end, last):
             expected[n] = (expected[n][0], new_out[n - first])
+
+    def check_loads(self):
+        """The RAMs power up with unknown contents, while the model's tables
+        start as zero words. Each segment is therefore simulated again with
+        every word that is not loaded by its opening hold set at random, and
+        no checked output may change."""
+        rng = random.Random(self.seed)
+        for (start, end, tables), (_, _, _, result) in zip(self.segment_bounds(), self.final[1]):
+            filled = tables.copy()
+            windows = [(filled.scale, ADDR_SCALE)] + list(zip(filled.gain, ADDR_GAIN))
+            windows += [(filled.pulse[k], ADDR_PULSE + 0x100 * k) for k in range(self.num_pulse_gen)]
+            for table, window in windows:
+                for index in range(256):
+                    if self.loaded.get(window + index, start + 2) > start + 1:
+                        table[index] = rng.getrandbits(32)
+            output = self.simulate_segment(start, end, filled).output
+            for n in range(start, end):
+                if n in self.lost_outputs or n in self.model_invalid:
+                    continue
+                if output[n - start] != result.output[n - start]:
+                    raise AssertionError(f"{self.name}: output of sample {n} depends on a table word"
+                                         " that is not loaded before it")
 
     def check_program(self):
         holds = [n for n, w in enumerate(self.entries) if w & ELASTIC]
@@ -704,12 +739,14 @@ def sparse_traffic(rng, count, spacing, start_gap=20, end_gap=20, centred=True):
 
 
 def used_entries(run):
-    """Scale, pulse and gain words that the run's unmuted samples read."""
+    """Scale, pulse and gain words that the run's unmuted samples read.
+    Each segment runs with its own tables, because a later reset or write
+    can change THRESHOLD and with it every candidate."""
     scale = set()
     pulse = set()
     gain = [set(), set(), set()]
     for start, end, tables in run.segment_bounds():
-        result = run.simulate_segment(start, end, run.tables, trace=True)
+        result = run.simulate_segment(start, end, tables, trace=True)
         for c in result.candidates.values():
             scale.add(c["index"])
         for job in result.jobs:
