@@ -415,7 +415,9 @@ later.
 At power-up the flip-flops hold unknown values, and the reset pins must be
 low with both clocks running. Until edge 3 of each clock the ports of that
 domain are undefined, so m_axis_tvalid, m_axis_tdata, cfg_ack and cfg_rdata
-can show any value there. From edge 3 they hold their reset values.
+can show any value there. From edge 3 they hold their reset values. In func
+mode a low pulse of any length resets the domain, because the asynchronous
+stages hold it. In test mode the pin must stay low for at least three edges.
 
 The effect of each reset is listed in the following table.
 
