@@ -555,9 +555,9 @@ RAM straps give every M4 rail a via within 0.4 um of any point.
 
 Every flip-flop except the asynchronous-reset flip-flops of the reset
 synchronizers is a scan flip-flop (SDFH, which has only an inverting output,
-so the chains invert). There are 16
-chains, stitched by location after global placement: 15 on clk_core of 332
-to 333 flip-flops, and one on clk_cfg of 138 (scan_in[15] and scan_out[15]).
+so the chains invert). There are 16 chains, stitched by location after
+global placement: 15 on clk_core of 332 to 333 flip-flops, and one on
+clk_cfg of 140 (scan_in[15] and scan_out[15]).
 No chain ends on a synchronizer's first stage. The clock gates are ICG cells
 behind a wrapper whose test enable is scan_en, and no gate drives a RAM
 clock.
