@@ -4,3 +4,4 @@ placement,c0a5585,global placement,-5.9,-113.0,,,,7736,57.2,three generators; fu
 first_routed,before fd82fee,route and sign-off,-6.9,-14.7,-61.3,0,0,8845,59.0,signoff FAIL: setup func SS 4 endpoints; shift hold 16 scan_in paths; 30 scan ports unbuffered; VSS drop 3.46%
 second_routed,fd82fee (scan port nets renamed by hand),route and sign-off,11.6,0,4.7,0,0,8851,59.0,signoff FAIL on ir alone: VSS drop 3.46%; recorded in runs/signoff.csv
 third_routed,fd82fee,route and sign-off,10.3,0,4.6,0,0,8851,59.0,signoff OPEN: 28 passed; ir open (VSS drop 3.46%)
+fourth_routed,430f954 (clean checkout; signed off at b7687e0),route and sign-off,11.6,0,10.4,0,0,8811,58.8,SIGNOFF PASS: 28 passed; first run FAIL on gatesim (bench) and a stale ir row; drop VDD 1.59% VSS 1.95%

@@ -18,46 +18,57 @@ delay line in the middle, and the detector and coefficient unit in the west.
 
 ## Targets and results
 
-The routed figures come from the sign-off run on the third routed build,
-made from the scripts of commit fd82fee (see
-[first_signoff](runs/first_signoff.rst)).
+The routed figures come from the fourth routed build, made and signed off
+by `make signoff` in a clean checkout (see
+[clean_build](runs/clean_build.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.0 | bench `workload` |
 | Latency, constant | at most 80 cycles | 74 on RTL, synthesized and final netlist | bench `workload`, own check |
 | Peaks cancelled per 64 samples | NUM_PULSE_GEN (3 to 5) | 3, none dropped at capacity | bench `workload` |
-| Standard cells | about 52,000 (limit 104,000) | 61,946 synthesized, 69,339 placed | [first_synthesis](runs/first_synthesis.rst), sign-off |
-| Outline | 2:1 at 53% | 198.72 x 99.36 um core, 52.8% | [placement](runs/placement.rst) |
-| Setup at SS with OCV | met | +10.3 ps func, met in shift | sign-off `slack` |
-| Hold at SS, TT and FF | met | +4.6 ps worst (FF), met in shift | sign-off `slack` |
+| Standard cells | about 52,000 (limit 104,000) | 61,690 synthesized, 69,204 placed | sign-off `size`, `placement` |
+| Outline | 2:1 at 53% | 198.72 x 99.36 um core, 52.8% at synthesis, 58.8% routed | [placement](runs/placement.rst), own check |
+| Setup at SS with OCV | met | +11.6 ps func, met in shift | sign-off `slack` |
+| Hold at SS, TT and FF | met | +10.4 ps worst (FF), met in shift | sign-off `slack` |
 | Selector loop at SS | met | +299.5 ps placed | [placement](runs/placement.rst) |
-| SLVT share | at most 28% of cells | 4.2% | own check `cell-mix` |
-| Static IR drop | 3% per rail | VDD 2.92%, **VSS 3.46%** | sign-off `ir` |
+| SLVT share | at most 28% of cells | 2.6% | own check `cell-mix` |
+| Static IR drop | 3% per rail | VDD 1.59%, VSS 1.95%, fed at the SoC's M8 crossings | sign-off `ir` |
+| Clock skew, insertion (SS) | RAM pins within the flip-flops' spread | flip-flops 241.5 to 273.4 ps (31.9 ps), RAMs 252.3 to 271.2 ps | own check `clock-tree` |
+| Scan | 16 chains, clk_core chains within 5% | 15 of 332 to 333, one of 140; shift simulation passes | own check `scan-shift` |
+| Reset assertion | no asynchronous edge on a data pin or gate enable | none, on synthesized and final netlists | own check `reset-paths` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| Bench, gatesim, coverage, mutants | pass | pass; 99.7% lines, 26 of 30 and 20 of 20 mutants | sign-off |
+| Bench, gatesim, coverage, mutants | pass | pass; 99.7% lines, 99.5% branches, 26 of 30 and 20 of 20 mutants | sign-off |
 | Equivalence, crossings, structure | pass | pass | sign-off |
 
 Figures resting on the RAMs' typical-only Liberty views (RAM paths, power
-and IR drop) are estimates.
+and IR drop) are estimates. Power on the workload is 81.1 mW at TT, 45.0 mW
+of it in the RAMs.
 
 ## Status
 
-The design is **not signed off**. The last full `signoff run` ended
-`SIGNOFF OPEN` with 28 checks passed and one open, the static drop of VSS
-(3.46% against 3%). The project's own clock-tree check also fails, by 2 to
-3 ps on two RAM clock pins. Both stand in `signoff/pending` with their
-figures. The drop needs a redesigned grid over the RAMs, which means a new
-floorplan stage and a full rebuild. `make signoff` has not yet been run from a
-clean checkout.
+The block is signed off. `make signoff SIGNOFF_FLAGS=--record`, run in a
+clean checkout whose flow stages were built from commits 41527ac and
+430f954 and whose sign-off ran at commit b7687e0 (later commits there changed only the bench,
+the documents and the own checks, so every flow stage was reused by its
+input hash), ended `SIGNOFF PASS` with 28 checks passed and 6 not
+applicable (frozen, antenna, rebuilt, levels, faults, and record, which that
+run wrote). The project's own checks passed on the same database. Nothing
+stands in `signoff/pending`.
 
-The RTL is frozen at commit 39d4565 (`doc/specification.rst`, section 9).
-The frozen outline is a 203.04 x 103.68 um die (21,051 um2) and a
-198.72 x 99.36 um core (19,745 um2), sized for 52.8% utilization at the first
-synthesis.
+The RTL is frozen at commit 39d4565 (`doc/specification.rst`, section 9),
+with one change since, listed there with its reason: two flip-flops that
+align each reset's assertion (review finding DR-12). The frozen outline is a
+203.04 x 103.68 um die (21,051 um2) and a 198.72 x 99.36 um core
+(19,745 um2), sized for 52.8% utilization at the first synthesis.
 
 The design is a single flat level, so there is no timing across a hierarchy
 to report beyond the sign-off run's own.
+
+The supply pins are the M7 straps, and M8 and M9 are left to the SoC. The
+drop is analysed fed only where the SoC's M8 straps cross those pins, in the
+positions given in `doc/integration.rst`. `make views` writes the hand-off
+views (GDS, LEF, netlist, SDC, SPEF and Liberty at SS, TT and FF).
 
 ## Tools
 
@@ -85,7 +96,9 @@ through global placement, checks the floorplan targets and runs
     make place          # global placement, scan chains, repair
     make cts route finish   # clock trees, routing, fill, GDS
     make signoff        # the sign-off command and the project's own checks
-    make own-checks     # scan shift, clock tree, Vt mix, netlist latency, reset
+    make views          # hand-off views from the routed database
+    make own-checks     # scan shift, clock tree, Vt mix, netlist latency, resets
+    make picture        # runs/routed.png
     make check-floorplan place-report unit-cells
 
 Stages rerun when the content of their inputs changes. Results go under
@@ -104,5 +117,5 @@ Stages rerun when the content of their inputs changes. Results go under
 | `flow/` | flow settings, hooks, floorplan and grid scripts |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration and the locked limits |
-| `doc/` | specification, interface and review record |
+| `doc/` | specification, interface, integration notes and review record |
 | `runs/` | run table and run records |
