@@ -23,7 +23,7 @@ are listed in the following table.
 View                        Content
 ==========================  ================================================
 ``glarus_cfr.gds``          layout, merged with the kit's cells
-``glarus_cfr.lef``          abstract, pins on M2 to M7, supply pins on M7
+``glarus_cfr.lef``          abstract, supply pins on M7, M1 to M7 obstructed
 ``glarus_cfr.v``            netlist without physical-only cells
 ``glarus_cfr.sdc``          func-mode constraints
 ``glarus_cfr_max.spef``     parasitics for SS
@@ -64,7 +64,9 @@ The block's supply pins are its M7 straps, 19 for VDD and 19 for VSS, each
 0.544 um wide and running the height of the core at a pitch of 10.8 um. The
 block has no shape on M8 or M9, which belong to the SoC's grid. The SoC's M8
 straps feed the block where they cross the M7 pins of the same net, and need
-a V7 array at every such crossing.
+a V7 array at every such crossing. In the abstract every layer from M1 to
+M7 is obstructed over the whole block, except the M7 supply pins, which the
+obstruction leaves free for those vias.
 
 The block's static drop was analysed with the SoC's M8 straps in the
 positions given in the following table, counted from the die's south-west

@@ -46,6 +46,53 @@ if {$corner eq ""} {
   set lef $views/glarus_cfr.lef
   set start [begin_view $lef]
   write_abstract_lef -bloat_occupied_layers $lef
+
+  # The supply pins are M7 straps, and the SoC's M8 straps drop vias onto
+  # them. The M7 obstruction is therefore cut around every M7 pin shape, so
+  # that no pin lies under it. The pins run the core's height, and the cut
+  # leaves strips between them and bands above and below them.
+  set microns [$block getDbUnitsPerMicron]
+  set cuts {}
+  foreach bterm [$block getBTerms] {
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        if {[[$box getTechLayer] getName] eq "M7"} {
+          lappend cuts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+  }
+  set file [open $lef]
+  set text [read $file]
+  close $file
+  set obstruction {(\n    LAYER M7 ;\n)\s*RECT\s+(\S+) (\S+) (\S+) (\S+) ;\n}
+  if {[regexp -all $obstruction $text] != 1} {
+    error "write_views: the abstract has no single M7 obstruction to cut"
+  }
+  regexp $obstruction $text match layer left bottom right top
+  set low [expr {[tcl::mathfunc::min {*}[lmap cut $cuts {lindex $cut 1}]] / double($microns)}]
+  set high [expr {[tcl::mathfunc::max {*}[lmap cut $cuts {lindex $cut 3}]] / double($microns)}]
+  set rects [list [list $left $bottom $right $low] [list $left $high $right $top]]
+  set x $left
+  foreach cut [lsort -real -index 0 $cuts] {
+    set cut_left [expr {[lindex $cut 0] / double($microns)}]
+    if {$cut_left > $x} {
+      lappend rects [list $x $low $cut_left $high]
+    }
+    set x [expr {max($x, [lindex $cut 2] / double($microns))}]
+  }
+  if {$right > $x} {
+    lappend rects [list $x $low $right $high]
+  }
+  set replacement $layer
+  foreach rect $rects {
+    append replacement [format "     RECT  %.3f %.3f %.3f %.3f ;\n" {*}$rect]
+  }
+  set text [string map [list $match $replacement] $text]
+  set file [open $lef w]
+  puts -nonewline $file $text
+  close $file
+  puts "write_views: M7 obstruction cut around [llength $cuts] pin shapes into [llength $rects] rectangles"
   end_view $lef $start
 
   # Pins of the abstract
