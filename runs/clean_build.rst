@@ -113,6 +113,13 @@ whole sign-off and the own checks:
     N/A   record       18 figures were written to runs/signoff.csv, not compared
     SIGNOFF PASS glarus_cfr: 28 passed; not applicable: frozen, antenna,
     rebuilt, levels, faults, record
+    SCAN SHIFT PASS (final.odb)
+    CLOCK TREE PASS (final.odb)
+    CELL MIX PASS (final.odb)
+    NETLIST LATENCY PASS (74 cycles on RTL, synthesized and layout netlists)
+    RESET XCHECK PASS
+    reset_paths: PASS, 6 asynchronous-reset flip-flops in glarus_cfr reach only synchronizers
+    OWN CHECKS PASS (build/glarus_cfr/final.odb)
 
 The run wrote ``runs/signoff.csv``. Not run on this build: the drop at the
 SoC's own grid above M8, which the integration notes leave to the SoC, and
