@@ -86,8 +86,10 @@ The test command, which CI runs on every change:
 
 `.ci/run` also runs the model's own tests, checks that `tests/cases` match
 `tests/gen_cases.py`, runs the four-state reset check, takes the flow
-through global placement, checks the floorplan targets and runs
-`signoff run signoff/glarus_cfr.toml --early` on the placed database.
+through global placement, checks the floorplan targets and the reset paths
+of the synthesized netlist, and runs
+`signoff run signoff/glarus_cfr.toml --early` on the placed database. In a
+clean checkout it took 16.6 minutes.
 
 ## Build
 
