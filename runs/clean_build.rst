@@ -95,6 +95,15 @@ SLVT share                     4.2%               2.6%
 Power on the workload (TT)     81.6 mW            81.1 mW
 =============================  =================  =================
 
+The floorplan check's supply rule (pins on M7, no supply shape on M8 or M9)
+fails on the third build's placed database::
+
+    FAIL  supply grid   VDD pins on M9; VDD has a strap on M8, which the SoC's
+                        grid uses; ... VSS has a strap on M9, which the SoC's
+                        grid uses
+
+and passes on the fourth, in CI from a clean checkout.
+
 The RAM figures (RAM paths, power, drop) rest on the RAMs' typical-only
 views and the limits' macro power, so they are estimates.
 
