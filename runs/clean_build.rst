@@ -133,3 +133,20 @@ whole sign-off and the own checks:
 The run wrote ``runs/signoff.csv``. Not run on this build: the drop at the
 SoC's own grid above M8, which the integration notes leave to the SoC, and
 timing of the block inside the SoC from its hand-off views.
+
+Rebuild from one commit
+-----------------------
+
+To show that the committed files alone give this result, ``make signoff``
+then ran once more in a fresh clone of commit 9f4154f with an empty build
+folder, without interruption. It rebuilt every stage from synthesis in 89
+minutes on 8 threads, including sign-off and the own checks. The flow's
+logs matched the fourth build (45 unloaded buffers removed, 1,519 hold
+buffers after the tree, setup -0.3 ps and hold +14.9 ps after repair, no
+route violation), and the run compared its figures with
+``runs/signoff.csv``::
+
+    PASS  record       20 of 20 items passed
+    SIGNOFF PASS glarus_cfr: 29 passed; not applicable: frozen, antenna,
+    rebuilt, levels, faults
+    OWN CHECKS PASS (build/glarus_cfr/final.odb)

@@ -5,3 +5,4 @@ first_routed,before fd82fee,route and sign-off,-6.9,-14.7,-61.3,0,0,8845,59.0,si
 second_routed,fd82fee (scan port nets renamed by hand),route and sign-off,11.6,0,4.7,0,0,8851,59.0,signoff FAIL on ir alone: VSS drop 3.46%; recorded in runs/signoff.csv
 third_routed,fd82fee,route and sign-off,10.3,0,4.6,0,0,8851,59.0,signoff OPEN: 28 passed; ir open (VSS drop 3.46%)
 fourth_routed,430f954 (clean checkout; signed off at b7687e0),route and sign-off,11.6,0,10.4,0,0,8811,58.8,SIGNOFF PASS: 28 passed; first run FAIL on gatesim (bench) and a stale ir row; drop VDD 1.59% VSS 1.95%
+rebuild_9f4154f,9f4154f (fresh clone; make signoff end to end),route and sign-off,11.6,0,10.4,0,0,8811,58.8,SIGNOFF PASS: 29 passed with record; own checks pass; 89 min

@@ -19,8 +19,8 @@ delay line in the middle, and the detector and coefficient unit in the west.
 ## Targets and results
 
 The routed figures come from the fourth routed build, made and signed off
-by `make signoff` in a clean checkout (see
-[clean_build](runs/clean_build.rst)).
+by `make signoff` in a clean checkout, and made again identically from
+commit 9f4154f (see [clean_build](runs/clean_build.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -47,14 +47,13 @@ of it in the RAMs.
 
 ## Status
 
-The block is signed off. `make signoff SIGNOFF_FLAGS=--record`, run in a
-clean checkout whose flow stages were built from commits 41527ac and
-430f954 and whose sign-off ran at commit b7687e0 (later commits there changed only the bench,
-the documents and the own checks, so every flow stage was reused by its
-input hash), ended `SIGNOFF PASS` with 28 checks passed and 6 not
-applicable (frozen, antenna, rebuilt, levels, faults, and record, which that
-run wrote). The project's own checks passed on the same database. Nothing
-stands in `signoff/pending`.
+The block is signed off. `make signoff`, run end to end in a fresh clone of
+commit 9f4154f with an empty build folder, rebuilt the block from synthesis
+to GDS and ended `SIGNOFF PASS` with 29 checks passed and 5 not applicable
+(frozen, antenna, rebuilt, levels, faults). Its figures equal those recorded
+in `runs/signoff.csv`, and the project's own checks passed on the same
+database. The whole target took 89 minutes on 8 threads. Nothing stands in
+`signoff/pending`.
 
 The RTL is frozen at commit 39d4565 (`doc/specification.rst`, section 9),
 with one change since, listed there with its reason: two flip-flops that
