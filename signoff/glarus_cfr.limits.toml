@@ -83,3 +83,8 @@ min    = 1.0
 [[goal]]
 figure = "bench_latency_cycles"
 max    = 80
+
+# Frozen outline: 203.04 x 103.68 um die, 2:1 core at 53% of the first synthesis
+[[goal]]
+figure = "die_area_um2"
+max    = 21051.2
