@@ -70,7 +70,8 @@
       "+test=fullscale",
       "+test=windows",
       "+test=gain_index",
-      "+test=test_mode"
+      "+test=test_mode",
+      "+test=idle"
     ]
   },
   "spec": "doc/specification.rst",

@@ -85,6 +85,35 @@ Table, not held                6               6
 Back to back, cfg_req held     7 each
 =============================  ==============  =====================
 
+The edges at which a transfer from an idle port acts are given in the
+following table. Each edge is counted on the clock named from the event in
+the first column, edge 1 being the first rising edge after the event. A count
+that follows a crossing grows by one edge when the event falls within the
+setup window of an edge of the other clock.
+
+=====================  ========  ====  ==================================================
+Event                  Clock     Edge  Action
+=====================  ========  ====  ==================================================
+cfg_req rises          clk_cfg   1     port register samples the request
+                       clk_cfg   2     bridge raises its request to clk_core
+Bridge request rises   clk_core  2     core's synchronizer passes the request
+                       clk_core  3     core takes cfg_write, cfg_addr and cfg_wdata
+                       clk_core  4     register access performed and answered
+                       clk_core  5     first sample captured with new CTRL bits,
+                                       table RAM written or read
+                       clk_core  6     table access answered
+Core answers           clk_cfg   2     bridge's synchronizer passes the answer
+                       clk_cfg   3     cfg_ack and cfg_rdata set for one cycle
+=====================  ========  ====  ==================================================
+
+A held table-set access (section 6) starts at clk_core edge D in place of
+edge 4 and then takes the same steps: THRESHOLD is performed and answered at
+D, and a table RAM is accessed at D + 1 and the access answered at D + 2. D
+is edge L + 77, where L is the clk_core edge that captured the last sample
+with MUTE = 0. When a CTRL write sets MUTE, L is the edge that performs it,
+and the first muted sample leaves the output register at edge L + 75, two
+edges before D.
+
 4. Register map
 ===============
 
@@ -103,13 +132,13 @@ Address          Name                 Access  Description
 0x0200-0x02FF    GAIN0                RW*     predistorter gain, tap 0
 0x0300-0x03FF    GAIN1                RW*     predistorter gain, tap 1
 0x0400-0x04FF    GAIN2                RW*     predistorter gain, tap 2
-0x1000-0x10FF    PULSE0               RW*     pulse table of generator 0
-0x1100+0x100 k   PULSEk               RW*     pulse table of generator k < NUM_PULSE_GEN
+0x1000+0x100 k   PULSEk               RW*     pulse table of generator k < NUM_PULSE_GEN
 0x3FFF           BRIDGE_STATUS        RO/W1C  answered by the bridge on clk_cfg
 ===============  ===================  ======  ===========================================
 
 RW* marks the table set, which is accessible only while muted (section 5).
-Table words are 32 bits and read back as written.
+Table words are 32 bits and read back as written. With three generators the
+pulse tables are PULSE0 at 0x1000, PULSE1 at 0x1100 and PULSE2 at 0x1200.
 
 The fields are listed in the following table.
 
@@ -163,7 +192,8 @@ CTRL write while a table access is held            waits behind it, transfers ar
 Access while clk_core's domain is in reset         held, except BRIDGE_STATUS, which answers
 Access in the first cycle after clk_core reset     performed once after the reset ends
 Transfer in flight when clk_core resets            performed once after the reset ends
-Table access held when clk_cfg resets              abandoned, not performed, no cfg_ack
+Transfer answered just before clk_core resets      acknowledged, or performed again after it
+Table access held when clk_cfg resets              performed or abandoned by edge D, no cfg_ack
 Access performed when clk_cfg resets               stays performed, no cfg_ack
 Access in the first cycle after clk_cfg reset      performed normally
 STATUS write and a new TABLE_LOCKED event          the event wins
@@ -176,6 +206,19 @@ drops the request, which gives the outcomes above. After the reset the
 bridge waits for the core's response to fall before it takes a new request,
 so a transfer left in flight is never taken for the next one.
 
+A table-set access that is still held when rst_cfg_n falls is therefore
+decided by the request level that the core sees at its edge D (section 3).
+The bridge drops the request at clk_cfg edge 3 after the fall. Through its
+synchronizer the core still sees the request at the second clk_core edge
+after that clk_cfg edge, and sees it low from the third. An access whose
+edge D is at or before that second clk_core edge is performed, and an access
+whose edge D comes later is abandoned. Neither gets cfg_ack, because an
+answer given after the fall could set cfg_ack at clk_cfg edge 3 at the
+earliest, where the reset holds it low. Outside the setup windows, clk_cfg
+edge 3 comes 8 to 12 ns after the fall, so an access whose edge D comes less
+than 8.9 ns after rst_cfg_n falls is always performed, and one whose edge D
+comes more than 13.8 ns after it is always abandoned.
+
 A clk_cfg reset acts at the edges given in section 6.2 of the Glarus-CFR
 Specification. Counting rising edges of clk_cfg from a change of rst_cfg_n,
 edge 1 being the first after it, cfg_ack can still be set by edges 1 and 2
@@ -185,9 +228,18 @@ takes a request from a sample of the port at edge 5 or later, once the
 core's response is low. Each count grows by one edge when the pin changes
 within the setup or recovery window of an edge.
 
-Note 1: a write that the core has already performed can still be
-acknowledged if rst_core_n falls less than 3 clk_cfg cycles before the edge
-that samples cfg_ack, because the bridge sees the reset only through its
-synchronizer. The write's effect is then lost with the reset. Software that
-resets the core must therefore wait for BRIDGE_STATUS.CORE_IN_RESET to clear
-and rewrite CTRL, which the reset returns to its reset value in any case.
+A transfer that the core has answered (section 3) when rst_core_n falls is
+acknowledged only when a rising edge of clk_cfg comes after the answer and no
+later than the fall. The bridge's synchronizer then passes the answer before
+it passes the core reset, and cfg_ack follows at clk_cfg edge 3 after the
+answer. A read acknowledged this way returns the whole word that it read
+before the reset. Otherwise the transfer is not acknowledged. Its request
+stays up and the core performs it once more after the reset ends, so a read
+returns the word read then (CTRL and THRESHOLD at their reset values) and a
+write takes effect again. cfg_rdata never carries a zero word or a mix of the
+two readings in place of either.
+
+Note 1: the effect of a write acknowledged just before a clk_core reset is
+lost with the reset. Software that resets the core must therefore wait for
+BRIDGE_STATUS.CORE_IN_RESET to clear and rewrite CTRL, which the reset
+returns to its reset value in any case.

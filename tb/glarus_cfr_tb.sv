@@ -16,7 +16,7 @@ module glarus_cfr_tb;
   localparam int          DEPTH       = 128;
   localparam int          MAX_ERRORS  = 12;
   localparam logic [31:0] MAGIC       = 32'h4743_4652;
-  localparam logic [31:0] FORMAT      = 32'd1;
+  localparam logic [31:0] FORMAT      = 32'd2;
 
   // stimulus word
   localparam int VALID         = 32;
@@ -27,6 +27,8 @@ module glarus_cfr_tb;
   localparam int CFG_RELEASE   = 37;
   localparam int MEASURE_START = 38;
   localparam int MEASURE_END   = 39;
+  localparam int IDLE_START    = 44;
+  localparam int IDLE_END      = 45;
 
   // expected word
   localparam int EXP_VALID       = 32;
@@ -44,6 +46,8 @@ module glarus_cfr_tb;
   localparam int OP_ACK_AFTER         = 7;
   localparam int OP_CFG_RESET         = 8;
   localparam int OP_CORE_PULSE        = 9;
+  localparam int OP_CFG_RESET_DRAIN   = 10;
+  localparam int OP_READ_CORE_RESET   = 11;
 
   localparam int F_ABORT    = 1;
   localparam int F_ABORT_OK = 2;
@@ -51,17 +55,32 @@ module glarus_cfr_tb;
   localparam int F_IN_RESET = 8;
   localparam int F_CHAINED  = 16;
 
+  localparam int HELD_PERFORMED = 1;
+  localparam int HELD_ABANDONED = 2;
+
   localparam real CFG_PERIOD = 4.0;
   localparam real CFG_FIRST  = 1.3;
 
   // clk_cfg edges after rst_cfg_n falls that still run normally
   localparam int CFG_RESET_ENTRY = 2;
 
+  // clk_core edges from the bridge's request to a register access, to a
+  // table access answered, and from the last unmuted sample to a held access
+  localparam int REGISTER_EDGE = 4;
+  localparam int TABLE_EDGE    = 6;
+  localparam int DRAIN_EDGE    = 77;
+
+  // edges closer than this are taken as coinciding, either order possible
+  localparam real COINCIDENCE = 0.05;
+
+  // cycles that a case must keep from the edge that decides it
+  localparam int CLEAR_CYCLES = 2;
+
   // first edge of each clock whose port values are defined after power-up
   localparam int POWER_UP_EDGE = 3;
 
   logic [31:0] meta     [0:15];
-  logic [43:0] stimulus [0:MAX_SAMPLES-1];
+  logic [47:0] stimulus [0:MAX_SAMPLES-1];
   logic [35:0] expected [0:MAX_SAMPLES-1];
   logic [95:0] alternate [0:MAX_SAMPLES-1];
   logic [95:0] register_program [0:MAX_OPS-1];
@@ -279,6 +298,16 @@ module glarus_cfr_tb;
   bit          in_switch            = 0;
   int          switch_step          = 0;
   int          switch_sample        = -1;
+  real         last_core_edge_ns     = -1000.0;
+  int          ctrl_landing_index    = -1;
+  bit          ctrl_landing_loose    = 0;
+  real         ctrl_perform_ns       = -1000.0;
+  int          ctrl_landings_checked = 0;
+  int          mute_outputs          = 0;
+  real         mute_output_ns        = -1000.0;
+  bit          in_idle_window        = 0;
+  real         idle_start_ns         = -1.0;
+  real         idle_end_ns           = -1.0;
   logic [35:0] queue_expected  [0:DEPTH-1];
   logic [95:0] queue_alternate [0:DEPTH-1];
   int          queue_index     [0:DEPTH-1];
@@ -290,6 +319,8 @@ module glarus_cfr_tb;
       queue_index[k]     = -1;
     end
   end
+
+  always @(posedge clk_core) last_core_edge_ns = $realtime;
 
   always @(posedge rst_core_n) core_releases++;
   always @(posedge rst_cfg_n) cfg_releases++;
@@ -319,6 +350,7 @@ module glarus_cfr_tb;
         want[31:0]    = other[31:0];
         switch_step   = 1;
         switch_sample = queue_index[slot];
+        check_ctrl_landing(switch_sample);
       end
     end else if (in_switch) begin
       if (switch_step == 0) fail("CTRL change did not take effect inside its window");
@@ -334,6 +366,11 @@ module glarus_cfr_tb;
     if (want[EXP_MUTE_SWITCH]) begin
       in_mute_switch = 1;
       if (m_axis_tdata === 32'h0 && want[31:0] != 32'h0) begin
+        if (!mute_switched) begin
+          check_ctrl_landing(queue_index[slot]);
+          mute_output_ns = $realtime - core_high;
+          mute_outputs++;
+        end
         mute_switched = 1;
         data_ok       = 1;
       end
@@ -352,6 +389,8 @@ module glarus_cfr_tb;
       end
     end
     if (m_axis_tvalid === 1'b1) checked_valid++;
+    if (in_idle_window && m_axis_tvalid !== 1'b0)
+      fail($sformatf("cycle %0d: m_axis_tvalid is not low inside the idle window", cycle));
 
     if (measure_first_input >= 0 && cycle > measure_first_input) begin
       if (measure_first_output < 0 && m_axis_tvalid === 1'b1) measure_first_output = cycle;
@@ -362,8 +401,19 @@ module glarus_cfr_tb;
     end
   endtask
 
+  // A CTRL write lands on the sample captured at clk_core edge 5 after the
+  // bridge raises its request.
+  task automatic check_ctrl_landing(input int sample);
+    if (ctrl_landing_index < 0) return;
+    if (sample != ctrl_landing_index && !(ctrl_landing_loose && (sample - ctrl_landing_index) inside {-1, 1}))
+      fail($sformatf("CTRL write took effect at sample %0d, expected sample %0d (clk_core edge %0d after the request)",
+                     sample, ctrl_landing_index, REGISTER_EDGE + 1));
+    ctrl_landings_checked++;
+    ctrl_landing_index = -1;
+  endtask
+
   initial begin
-    logic [43:0] word;
+    logic [47:0] word;
     int          index;
     int          tail;
 
@@ -392,6 +442,15 @@ module glarus_cfr_tb;
       if (word[MEASURE_END]) begin
         measure_last_input = cycle;
         measure_end_ns     = $realtime;
+      end
+      if (word[IDLE_START]) begin
+        in_idle_window = 1;
+        idle_start_ns  = $realtime;
+        if (cfg_req !== 1'b0) fail("register transfer open at the start of the idle window");
+      end
+      if (word[IDLE_END]) begin
+        in_idle_window = 0;
+        idle_end_ns    = $realtime;
       end
 
       // resets, clear of clk_cfg edges and before the next rising edge
@@ -431,8 +490,16 @@ module glarus_cfr_tb;
   bit          request_kept       = 0;
   int          reset_delay        = 0;
   int          reset_cycles       = 0;
+  int          held_outcome       = 0;
+  int          held_lead_ps       = 0;
 
   int          cfg_edges          = 0;
+  real         last_done_ns       = -1000.0;
+  real         last_pin_ns        = -1000.0;
+  real         ack_ns             = -1000.0;
+
+  always @(posedge rst_core_n or negedge rst_core_n or posedge rst_cfg_n or negedge rst_cfg_n)
+    last_pin_ns = $realtime;
 
   always @(posedge clk_cfg) begin
     if (cfg_edges < POWER_UP_EDGE) cfg_edges++;
@@ -466,14 +533,27 @@ module glarus_cfr_tb;
     int  asserts_at_start;
     bit  core_was_low;
     bit  cut;
+    bit  from_idle;
 
     acked    = 0;
     aborted  = 0;
     cut      = 0;
     if ((flags & F_CHAINED) && !request_kept)
       fail($sformatf("transfer to %04h was meant to follow the last one with cfg_req held", address));
+    if (in_idle_window)
+      fail($sformatf("transfer to %04h inside the idle window", address));
     if (!request_kept && cfg_edge_distance($realtime) < 0.1) #(0.2);
+    from_idle = !request_kept && port_idle();
     request_kept = 0;
+    if (write && address == 14'h0001) begin
+      ctrl_landing_index = -1;
+      ctrl_perform_ns    = -1000.0;
+      if (from_idle) begin
+        fork
+          watch_ctrl_write();
+        join_none
+      end
+    end
     cfg_write        = write;
     cfg_addr         = address;
     cfg_wdata        = write ? data : 32'h0;
@@ -502,7 +582,9 @@ module glarus_cfr_tb;
       if ($realtime - start_ns > 2000.0 + 300.0 * period_ns) break;
     end
 
+    last_done_ns = $realtime;
     if (acked) begin
+      ack_ns           = $realtime;
       read_data        = cfg_rdata;
       ack_stream_index = stream_index;
       if (core_asserts != asserts_at_start) core_was_low = 1;
@@ -531,6 +613,36 @@ module glarus_cfr_tb;
     end
   endtask
 
+  // The bridge takes a request at clk_cfg edge 2 only when no transfer or
+  // reset is still settling.
+  function automatic bit port_idle();
+    return $realtime - last_done_ns > 16.0 && $realtime - last_pin_ns > 40.0 &&
+           rst_core_n === 1'b1 && rst_cfg_n === 1'b1;
+  endfunction
+
+  // Waits from a request raised now to the bridge's request (clk_cfg edge 2)
+  // and then to clk_core edge count after it. loose is set where an edge of
+  // one clock coincides with one of the other.
+  task automatic to_core_edge(input int count, output bit loose);
+    real request_ns;
+    loose = 0;
+    repeat (2) @(posedge clk_cfg);
+    request_ns = $realtime;
+    if (request_ns - last_core_edge_ns < COINCIDENCE) loose = 1;
+    @(posedge clk_core);
+    if ($realtime - request_ns < COINCIDENCE) loose = 1;
+    repeat (count - 1) @(posedge clk_core);
+  endtask
+
+  task automatic watch_ctrl_write();
+    bit loose;
+    to_core_edge(REGISTER_EDGE, loose);
+    ctrl_perform_ns = $realtime;
+    @(posedge clk_core);
+    ctrl_landing_loose = loose;
+    ctrl_landing_index = stream_index;
+  endtask
+
   // clk_cfg reset driven from the register program, counted in clk_cfg edges
   task automatic pulse_cfg_reset(input int delay, input int cycles);
     repeat (delay) @(posedge clk_cfg);
@@ -539,6 +651,162 @@ module glarus_cfr_tb;
     repeat (cycles) @(posedge clk_cfg);
     #(1.0);
     rst_cfg_n = 1'b1;
+  endtask
+
+  // A table write held by the drain after MUTE, with rst_cfg_n falling
+  // lead_ps before the core would start it. The core starts a held access at
+  // edge D, 77 edges after the CTRL write that set MUTE, and still sees the
+  // request at the second clk_core edge after clk_cfg edge 3 after the fall.
+  // Each case must lie clearly on one side of that edge.
+  task automatic cut_held_access(input int outcome, input int lead_ps, input int cycles);
+    real   drain_ns;
+    real   fall_ns;
+    real   request_low_ns;
+    real   measured_ns;
+    int    seen;
+    int    margin;
+    string side;
+    string stated;
+
+    drain_ns = ctrl_perform_ns + DRAIN_EDGE * period_ns;
+    seen     = mute_outputs;
+    #(drain_ns - lead_ps / 1000.0 - $realtime);
+    if (cfg_edge_distance($realtime) < 0.1) #(0.2);
+    rst_cfg_n = 1'b0;
+    fall_ns   = $realtime;
+    fork
+      begin
+        repeat (cycles) @(posedge clk_cfg);
+        #(1.0);
+        rst_cfg_n = 1'b1;
+      end
+    join_none
+    repeat (3) @(posedge clk_cfg);
+    repeat (2) @(posedge clk_core);
+    request_low_ns = $realtime;
+
+    // edge D from the first muted output, which leaves two edges before it
+    wait (mute_outputs > seen);
+    measured_ns = mute_output_ns + 2.0 * period_ns;
+    if (measured_ns < drain_ns - 0.01 || measured_ns > drain_ns + 0.01)
+      fail($sformatf("held access: first muted output gives edge D at %0.3f ns, expected %0.3f ns",
+                     measured_ns, drain_ns));
+    margin = int'((request_low_ns - measured_ns) / period_ns);
+    side   = margin < 0 ? "before" : "after";
+    stated = outcome == HELD_PERFORMED ? "to be performed" : "to be abandoned";
+    $display("held access: rst_cfg_n fell %0.3f ns before edge D, the core sees the request low from %0d cycles %s D, %s",
+             measured_ns - fall_ns, margin < 0 ? -margin - 1 : margin + 1, side, stated);
+    if (outcome == HELD_PERFORMED &&
+        (margin < CLEAR_CYCLES || measured_ns - fall_ns < CLEAR_CYCLES * period_ns))
+      fail("held access meant to be performed is not clearly inside the window");
+    if (outcome == HELD_ABANDONED && margin > -CLEAR_CYCLES)
+      fail("held access meant to be abandoned is not clearly outside the window");
+  endtask
+
+  // A read with rst_core_n falling in the given clk_core cycle after the
+  // core answers it. It is acknowledged with the word read before the reset when
+  // a clk_cfg edge comes between the answer and the fall, else it is read
+  // again after the reset. The fall is placed in that cycle on the side of
+  // the clk_cfg edge that the case asks for. The two clocks drift by 0.5 ps
+  // a clk_cfg cycle, so the request is delayed by up to 1200 clk_cfg cycles
+  // until their phase allows it.
+  localparam int WANT_ACKNOWLEDGED = 16;
+  localparam int WANT_READ_AGAIN   = 32;
+
+  int reads_before_reset = 0;
+  int reads_after_reset  = 0;
+
+  function automatic real next_cfg_edge(input real t);
+    return CFG_FIRST + CFG_PERIOD * ($floor((t - CFG_FIRST) / CFG_PERIOD) + 1.0);
+  endfunction
+
+  task automatic read_across_core_reset(input logic [13:0] address, input int flags,
+                                        input logic [31:0] word_before, input logic [31:0] word_after);
+    bit    table_word;
+    int    cycles;
+    bit    acked;
+    bit    aborted;
+    bit    loose;
+    bit    placed;
+    bit    edge_between;
+    bit    acked_before;
+    real   request_ns;
+    real   first_edge;
+    real   answer_ns;
+    real   edge_after;
+    real   earliest;
+    real   latest;
+    real   fall_ns;
+    real   rise_ns;
+    string outcome;
+
+    table_word = address[13:8] != 6'h00;
+    cycles     = flags & 15;
+    while (!port_idle()) #(1.0);
+    placed = 0;
+    for (int attempt = 0; attempt < 1200 && !placed; attempt++) begin
+      if (attempt > 0) #(CFG_PERIOD);
+      if (cfg_edge_distance($realtime) < 0.1) #(0.2);
+      request_ns = next_cfg_edge($realtime) + CFG_PERIOD;
+      first_edge = last_core_edge_ns + period_ns * ($floor((request_ns - last_core_edge_ns) / period_ns) + 1.0);
+      if (first_edge - request_ns < COINCIDENCE || request_ns - (first_edge - period_ns) < COINCIDENCE) continue;
+      answer_ns  = first_edge + ((table_word ? TABLE_EDGE : REGISTER_EDGE) - 1) * period_ns;
+      edge_after = next_cfg_edge(answer_ns);
+      earliest   = answer_ns + cycles * period_ns + 0.1;
+      latest     = answer_ns + (cycles + 1) * period_ns - 0.1;
+      if (edge_after - answer_ns < COINCIDENCE) continue;
+      fall_ns = earliest;
+      if (flags & WANT_ACKNOWLEDGED) begin
+        if (fall_ns < edge_after + 0.1) fall_ns = edge_after + 0.1;
+      end else if (flags & WANT_READ_AGAIN) begin
+        if (fall_ns > edge_after - 0.1) continue;
+      end else if (cfg_edge_distance(fall_ns) < 0.1) begin
+        fall_ns = fall_ns + 0.2;
+      end
+      placed = fall_ns <= latest;
+    end
+    if (!placed) begin
+      fail($sformatf("read of %04h: no phase of the clocks places rst_core_n as asked", address));
+      return;
+    end
+
+    fork
+      transfer(0, address, '0, 0, 0, acked, aborted);
+      begin
+        to_core_edge(table_word ? TABLE_EDGE : REGISTER_EDGE, loose);
+        answer_ns  = $realtime;
+        edge_after = next_cfg_edge(answer_ns);
+        #(fall_ns - $realtime);
+        rst_core_n = 1'b0;
+        #(20.0);
+        if (cfg_edge_distance($realtime) < 0.1) #(0.2);
+        rst_core_n = 1'b1;
+        rise_ns    = $realtime;
+      end
+    join
+
+    edge_between = edge_after <= fall_ns;
+    if (!acked) return;
+    acked_before = ack_ns < rise_ns;
+    if (acked_before) reads_before_reset++;
+    else reads_after_reset++;
+    outcome = acked_before ? "acknowledged before the reset" : "read again after it";
+    $display("read of %04h, rst_core_n %0.3f ns after the answer, clk_cfg edge between: %0b, %s, cfg_rdata %08h",
+             address, fall_ns - answer_ns, edge_between, outcome, read_data);
+    if (acked_before && read_data !== word_before)
+      fail($sformatf("read of %04h acknowledged before the clk_core reset with %08h, read %08h",
+                     address, read_data, word_before));
+    if (!acked_before && read_data !== word_after)
+      fail($sformatf("read of %04h performed after the clk_core reset returned %08h, expected %08h",
+                     address, read_data, word_after));
+    if (acked_before && !edge_between)
+      fail($sformatf("read of %04h acknowledged before the reset with no clk_cfg edge between the answer and the reset",
+                     address));
+    if (!acked_before && edge_between)
+      fail($sformatf("read of %04h not acknowledged before the reset although a clk_cfg edge came between the answer and the reset",
+                     address));
+    if (((flags & WANT_ACKNOWLEDGED) && !acked_before) || ((flags & WANT_READ_AGAIN) && acked_before))
+      fail($sformatf("read of %04h placed for the other outcome", address));
   endtask
 
   initial begin
@@ -612,6 +880,18 @@ module glarus_cfr_tb;
             pulse_cfg_reset(reset_delay, reset_cycles);
           join_none
         end
+        OP_CFG_RESET_DRAIN: begin
+          held_outcome = flags;
+          held_lead_ps = int'(data);
+          reset_cycles = argument;
+          if (ctrl_perform_ns < 0.0)
+            fail("the CTRL write before a held access was not issued from an idle port");
+          else
+            fork
+              cut_held_access(held_outcome, held_lead_ps, reset_cycles);
+            join_none
+        end
+        OP_READ_CORE_RESET: read_across_core_reset(address, flags, data, argument);
         OP_CORE_PULSE: begin
           // between two clk_cfg edges, so only the bridge's asynchronous stages can see it
           @(posedge clk_cfg);
@@ -626,8 +906,11 @@ module glarus_cfr_tb;
     end
 
     wait (stream_done);
-    $display("%0d cycles checked, %0d valid samples out, %0d register transfers",
-             cycle, checked_valid, transfers);
+    $display("%0d cycles checked, %0d valid samples out, %0d register transfers, %0d CTRL landings checked",
+             cycle, checked_valid, transfers, ctrl_landings_checked);
+    if (reads_before_reset + reads_after_reset > 0 && (reads_before_reset == 0 || reads_after_reset == 0))
+      fail($sformatf("reads across a clk_core reset took one outcome only (%0d before, %0d after)",
+                     reads_before_reset, reads_after_reset));
     if (meta[5][0]) report_figures();
     $display("FIGURE cycles %0d", cycle);
     finish_run();
@@ -655,6 +938,12 @@ module glarus_cfr_tb;
                        measure_first_output - measure_first_input - 1, LATENCY));
       if (measure_outputs != span)
         fail($sformatf("%0d samples out for %0d in", measure_outputs, span));
+    end
+    if (idle_start_ns >= 0.0 || idle_end_ns >= 0.0) begin
+      if (idle_start_ns < measure_end_ns + LATENCY * period_ns || idle_end_ns <= idle_start_ns)
+        fail("idle window does not follow the last output");
+      $display("FIGURE idle_start_ns %0.0f", idle_start_ns);
+      $display("FIGURE idle_end_ns %0.0f", idle_end_ns);
     end
   endtask
 

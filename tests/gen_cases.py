@@ -23,7 +23,7 @@ from glarus_cfr_model import (ADDR_BRIDGE_STATUS, ADDR_CTRL, ADDR_DROP_COUNT, AD
 # ---------------------------------------------------------------------------
 
 MAGIC = 0x47434652
-FORMAT = 1
+FORMAT = 2
 
 # stimulus word
 VALID = 1 << 32
@@ -35,6 +35,8 @@ CFG_RELEASE = 1 << 37
 MEASURE_START = 1 << 38
 MEASURE_END = 1 << 39
 CTRL_SHIFT = 40
+IDLE_START = 1 << 44
+IDLE_END = 1 << 45
 
 # expected word
 EXP_VALID = 1 << 32
@@ -52,12 +54,22 @@ OP_WAIT_CFG_RELEASE = 6
 OP_ACK_AFTER = 7
 OP_CFG_RESET = 8
 OP_CORE_PULSE = 9
+OP_CFG_RESET_DRAIN = 10
+OP_READ_CORE_RESET = 11
 
 F_ABORT = 1
 F_ABORT_OK = 2
 F_HELD = 4
 F_IN_RESET = 8
 F_CHAINED = 16
+
+# expected outcome of a held access cut by a clk_cfg reset
+HELD_PERFORMED = 1
+HELD_ABANDONED = 2
+
+# outcome asked of a read across a clk_core reset
+WANT_ACKNOWLEDGED = 16
+WANT_READ_AGAIN = 32
 
 # meta words
 META_FIGURES = 1
@@ -76,6 +88,7 @@ RESET_DROPPED = 4               # samples dropped after rst_core_n rises
 RESET_DROPPED_TEST_MODE = 2
 PRESET = 4                      # samples in reset at the start of every run
 RUN_CTRL = CTRL_CFR_EN          # unmuted, CFR on, predistorter on
+IDLE_CYCLES = 2100              # workload's idle window for power, after the last output
 
 # ---------------------------------------------------------------------------
 # Signals
@@ -453,6 +466,31 @@ class Run:
         self.core_releases += 1
         self.ctrl = CTRL_RESET
 
+    def cfg_reset_at_drain(self, outcome, lead_ps, cycles):
+        """clk_cfg reset whose pin falls lead_ps before the core would start a
+        table access held by the drain after the last CTRL write, held over
+        cycles rising edges. The next transfer is the held access."""
+        self.op(OP_CFG_RESET_DRAIN, flags=outcome, data=lead_ps, aux=cycles)
+        self.regs.reset_cfg()
+        self.cfg_releases += 1
+
+    def read_across_core_reset(self, address, cycles, want=0):
+        """A read with rst_core_n falling cycles clk_core cycles after the core
+        answers it, while the stream is held. The bench places the fall for
+        the outcome wanted, and checks the word read before the reset or the
+        one read again after it."""
+        if self.holding is None:
+            raise AssertionError(f"{self.name}: read_across_core_reset outside a hold")
+        if self.table_word(address) and address not in self.loaded and not self.scratch:
+            raise AssertionError(f"{self.name}: read of table word {address:04x} that was never loaded")
+        before = self.regs.read(address)
+        self.regs.reset_core()
+        self.regs.core_reset_seen()
+        self.core_releases += 1
+        self.ctrl = CTRL_RESET
+        after = self.regs.read(address)
+        self.op(OP_READ_CORE_RESET, flags=cycles | want, address=address, data=before, aux=after)
+
     def cfg_reset(self, length, samples):
         self.pending_flags |= CFG_ASSERT
         self.regs.reset_cfg()
@@ -513,6 +551,10 @@ class Run:
             if not self.scratch:
                 self.resolve_switch(start, end, new, expected)
             switching.update(range(start, end))
+        for n in self.mute_switch:
+            if expected[n][1] == 0:
+                raise AssertionError(f"{self.name}: sample {n} in a mute window has a zero output,"
+                                     " which hides where MUTE lands")
         expected_words = []
         for n, (valid, data) in enumerate(expected):
             if n in self.lost_outputs or n in self.model_invalid:
@@ -629,9 +671,9 @@ class Run:
                 f.write(f"{word:08x}\n")
         with open(os.path.join(directory, f"{self.name}.in.hex"), "w") as f:
             f.write(header)
-            f.write("// [43:40] CTRL, [39:33] flags, [32] tvalid, [31:0] tdata\n")
+            f.write("// [45:44] idle window marks, [43:40] CTRL, [39:33] flags, [32] tvalid, [31:0] tdata\n")
             for word in self.entries:
-                f.write(f"{word:011x}\n")
+                f.write(f"{word:012x}\n")
         with open(os.path.join(directory, f"{self.name}.exp.hex"), "w") as f:
             f.write(header)
             f.write("// [35] CTRL change may land here, [34] mute may start here, [32] tvalid, [31:0] tdata,"
@@ -738,14 +780,17 @@ def sparse_traffic(rng, count, spacing, start_gap=20, end_gap=20, centred=True):
 # ---------------------------------------------------------------------------
 
 
-def used_entries(run):
-    """Scale, pulse and gain words that the run's unmuted samples read.
-    Each segment runs with its own tables, because a later reset or write
-    can change THRESHOLD and with it every candidate."""
+def used_entries(run, since=0):
+    """Scale, pulse and gain words that the run's unmuted samples read, in
+    the segments from stimulus index since on. Each segment runs with its
+    own tables, because a later reset or write can change THRESHOLD and with
+    it every candidate."""
     scale = set()
     pulse = set()
     gain = [set(), set(), set()]
     for start, end, tables in run.segment_bounds():
+        if start < since:
+            continue
         result = run.simulate_segment(start, end, tables, trace=True)
         for c in result.candidates.values():
             scale.add(c["index"])
@@ -769,6 +814,14 @@ def load_used(run, scale_words, pulse_words, gain_words, plan):
         run.load(ADDR_PULSE + 0x100 * generator, pulse_words[generator], range(64 * phase, 64 * phase + 64))
     for tap in range(3):
         run.load(ADDR_GAIN[tap], gain_words[tap], gain[tap])
+
+
+def segment_jobs(run):
+    """Jobs of the open segment so far, with absolute sample indices."""
+    start = run.segments[-1][0]
+    tables = run.segments[-1][1] if run.segments[-1][1] is not None else run.tables
+    result = run.simulate_segment(start, run.index(), tables)
+    return [dict(job, n=job["n"] + start, base=job["base"] + start) for job in result.jobs]
 
 
 # ---------------------------------------------------------------------------
@@ -819,9 +872,14 @@ def build_workload(run, context, plan):
     run.release()
     run.set_ctrl(RUN_CTRL)
     first = run.append(traffic)
+    last = run.index() - 1
     run.entries[first] |= MEASURE_START
-    run.entries[run.index() - 1] |= MEASURE_END
-    run.append([None] * DRAIN)
+    run.entries[last] |= MEASURE_END
+
+    # idle window for power, from after the last output, with no register traffic
+    run.append([None] * (LATENCY + 8 + IDLE_CYCLES))
+    run.entries[last + LATENCY + 4] |= IDLE_START
+    run.entries[last + LATENCY + 4 + IDLE_CYCLES] |= IDLE_END
     run.drop_check()
     run.read(ADDR_STATUS)
 
@@ -1114,15 +1172,19 @@ OUTPUT_EDGE_TARGETS = [32752, 32755, 32759, 32760, 32767, 32768, 32769,
                        -32752, -32759, -32760, -32761, -32767, -32768, -32769]
 
 
-def output_edge_sample(rng, gain, target, part):
+LARGE_GAIN_TARGETS = [32759, 32760, 32767, 32768, 32775, 32776,
+                      -32760, -32761, -32768, -32769, -32776, -32777]
+
+
+def output_edge_sample(rng, gain, target, part, min_gain=1024, low=0.5):
     """A sample whose tap-0 product alone rounds to target in I (part 0) or Q (part 1)."""
     for _ in range(20000):
         angle = rng.uniform(-math.pi, math.pi)
-        radius = rng.uniform(0.5, 0.99) * 32768
+        radius = rng.uniform(low, 0.99) * 32768
         y = [int(radius * math.cos(angle)), int(radius * math.sin(angle))]
         word = gain[model.gain_index(*y)]
         gi, gq = signed(word, 16), signed(word >> 16, 16)
-        if abs(gi) < 1024:
+        if abs(gi) < min_gain:
             continue
         # I = gi yi - gq yq and Q = gi yq + gq yi, solved for y[part]
         other = y[1 - part]
@@ -1184,6 +1246,12 @@ def fullscale_pieces(rng, gains):
     for part in (0, 1):
         for target in OUTPUT_EDGE_TARGETS:
             g += [output_edge_sample(rng, gains[0], target, part), (0, 0), (0, 0)]
+
+    # the same with gains above 1 on samples near full scale, and rounded
+    # values either side of bit 3 at both ends of the range
+    for part in (0, 1):
+        for target in LARGE_GAIN_TARGETS:
+            g += [output_edge_sample(rng, gains[0], target, part, min_gain=20000, low=0.6), (0, 0), (0, 0)]
     pieces.append((0, g))
     pieces.append((CTRL_CFR_EN, g[:150]))
     return pieces
@@ -1214,6 +1282,20 @@ def constant_magnitude(rng, count, level):
         angle = 0.37 * k + rng.uniform(-0.01, 0.01)
         samples.append(find_iq(int(level * level * (1 << 22)), angle))
     return samples
+
+
+def generator_groups(rng, generators):
+    """A lone peak, then two, up to one per generator, each group inside 64
+    samples, so that generator k takes the last peak of group k while the
+    lower ones are busy."""
+    m_high = int(0.8 * 0.8 * (1 << 22))
+    groups = []
+    for count in range(1, generators + 1):
+        g = background(rng, 150, rms=0.06, limit=0.3)
+        for k in range(count):
+            place(g, 20 + 12 * k, peak_triple(m_high - 20000 * k, 90000, 90000, rng.uniform(-3, 3)))
+        groups.append(g)
+    return groups
 
 
 def build_tables(run, context, plan):
@@ -1328,6 +1410,32 @@ def build_tables(run, context, plan):
     run.set_ctrl(0)
     run.append(after)
 
+    # DR-20: each generator's pulse table loaded at 0x1000 + 0x100 k, and
+    # one peak taken by each generator in turn
+    groups = generator_groups(rng, generators)
+    run.set_ctrl(CTRL_MUTE)
+    run.hold()
+    run.write(ADDR_THRESHOLD, THRESHOLD)
+    if plan is None:
+        run.tables.scale = list(context.scale)
+        run.tables.pulse = [list(t) for t in context.pulse]
+    else:
+        scale, pulse, _ = used_entries(plan, since=run.segments[-1][0])
+        run.load(ADDR_SCALE, context.scale, scale)
+        for generator, phase in sorted(pulse):
+            run.load(0x1000 + 0x100 * generator, context.pulse[generator], range(64 * phase, 64 * phase + 64))
+    run.release()
+    run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
+    first = run.index()
+    for g in groups:
+        run.append(g)
+    taken = [job["generator"] for job in segment_jobs(run) if job["n"] >= first]
+    wanted = [k for count in range(1, generators + 1) for k in range(count)]
+    if taken != wanted:
+        raise AssertionError(f"{run.name}: generators {taken} took the pulse peaks, not {wanted}")
+    run.append([None] * DRAIN)
+    run.drop_check()
+
 
 def reset_traffic(rng, count, peaks=True, spacing=22):
     if peaks:
@@ -1341,6 +1449,16 @@ def mid_pulse_traffic(rng, count):
     samples = sparse_traffic(rng, count, 22, start_gap=10, end_gap=70)[0]
     m_peak = int(0.7 * 0.7 * (1 << 22))
     place(samples, count - 58, peak_triple(m_peak, 90000, 90000, rng.uniform(-3, 3)))
+    return samples
+
+
+def mid_pulse_all(rng, count, generators):
+    """Traffic that ends with every generator in mid-pulse, one peak each,
+    ten samples apart, after a gap long enough to leave them all free."""
+    samples = sparse_traffic(rng, count, 22, start_gap=10, end_gap=160)[0]
+    m_peak = int(0.72 * 0.72 * (1 << 22))
+    for k in range(generators):
+        place(samples, count - 75 + 10 * k, peak_triple(m_peak - 15000 * k, 90000, 90000, rng.uniform(-3, 3)))
     return samples
 
 
@@ -1365,6 +1483,24 @@ def build_reset_core(run, context, plan):
     rng = run.rng
     run.hold()
     initial_load(run, context, plan)
+
+    # DR-19: reads answered one to three cycles before rst_core_n falls
+    gain_words = [a for a in sorted(run.loaded) if ADDR_GAIN[0] <= a < ADDR_GAIN[2] + 256]
+    table_address = gain_words[0] if gain_words else ADDR_GAIN[0]
+    # A register is answered two cycles before a table word, so each cycle
+    # count meets both outcomes.
+    reads = [(ADDR_THRESHOLD, 1, WANT_ACKNOWLEDGED), (ADDR_THRESHOLD, 1, WANT_READ_AGAIN),
+             (ADDR_CTRL, 1, WANT_READ_AGAIN), (table_address, 1, 0),
+             (ADDR_THRESHOLD, 2, 0), (ADDR_CTRL, 2, 0), (table_address, 2, 0),
+             (ADDR_THRESHOLD, 3, 0), (table_address, 3, WANT_ACKNOWLEDGED), (table_address, 3, WANT_READ_AGAIN)]
+    for k, (address, cycles, want) in enumerate(reads):
+        if address == ADDR_THRESHOLD:
+            run.write(ADDR_THRESHOLD, 0x5A0000 + 0x1111 * k)
+        if address == ADDR_CTRL:
+            run.write(ADDR_CTRL, CTRL_MUTE | CTRL_CFR_EN)
+        run.read_across_core_reset(address, cycles, want)
+    run.read(ADDR_THRESHOLD)
+    run.write(ADDR_THRESHOLD, THRESHOLD)
     run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
     run.read(ADDR_BRIDGE_STATUS)
     run.release()
@@ -1398,6 +1534,25 @@ def build_reset_core(run, context, plan):
     run.read(ADDR_THRESHOLD)
     run.read(ADDR_CTRL)
     restart(run, rng, 250)
+
+    # DR-6 on every generator: each one in mid-pulse when the reset acts,
+    # two samples after the pin falls, then traffic without peaks
+    run.append(mid_pulse_all(rng, 300, context.num_pulse_gen))
+    run.op(OP_WAIT_CORE_RELEASE, aux=run.core_releases + 1)
+    acting = run.index() + RESET_ENTRY
+    busy = sorted(job["generator"] for job in segment_jobs(run)
+                  if job["base"] + 26 < acting < job["base"] + 26 + 63)
+    if busy != list(range(context.num_pulse_gen)):
+        raise AssertionError(f"{run.name}: generators {busy} in mid-pulse at the reset, not all")
+    run.core_reset(24, reset_traffic(rng, 124, peaks=False))
+    restart(run, rng, 0, first_quiet=200)
+
+    # the shortest clk_core reset, one sample long, in mid-traffic and
+    # mid-pulse, so that the pipeline is cleared by the reset's own edges only
+    run.append(mid_pulse_all(rng, 300, context.num_pulse_gen))
+    run.op(OP_WAIT_CORE_RELEASE, aux=run.core_releases + 1)
+    run.core_reset(1, reset_traffic(rng, 100, peaks=False))
+    restart(run, rng, 150, first_quiet=120)
     run.append([None] * DRAIN)
     run.drop_check()
 
@@ -1415,11 +1570,16 @@ def build_reset_cfg(run, context, plan):
     rng = run.rng
     cut_words = [(ADDR_GAIN[1] + 0x5A, 0x1111AAAA, ADDR_GAIN[2] + 0xA5, 0x2222BBBB, 6),
                  (ADDR_GAIN[0] + 0x33, 0x3333CCCC, ADDR_GAIN[1] + 0xCC, 0x4444DDDD, 1)]
+    # DR-18: a held access whose edge D comes 4.5 ns and 18 ns after the fall
+    held_cases = [(HELD_PERFORMED, 4500, ADDR_GAIN[2] + 0x3C, 0x51E7A20C, 0x0F1E2D3C),
+                  (HELD_ABANDONED, 18000, ADDR_GAIN[0] + 0xC3, 0x62F8B31D, 0x4B5A6978)]
     run.hold()
     initial_load(run, context, plan)
     for cut, cut_word, taken, taken_word, _ in cut_words:
         run.write(cut, cut_word)
         run.write(taken, taken_word)
+    for _, _, word_address, old_word, _ in held_cases:
+        run.write(word_address, old_word)
     run.write(ADDR_BRIDGE_STATUS, 0xFFFFFFFF)
     run.read(ADDR_BRIDGE_STATUS)
     run.release()
@@ -1473,6 +1633,24 @@ def build_reset_cfg(run, context, plan):
         run.read(taken)
         run.read(cut)
         run.read(ADDR_BRIDGE_STATUS)
+        run.hold()
+        run.release()
+        run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
+        run.append(reset_traffic(rng, 100))
+
+    # a table write held by the drain after MUTE, with rst_cfg_n falling so
+    # that the core still sees the request at the drain's end, and so that
+    # it sees the request low well before it
+    for outcome, lead_ps, word_address, old_word, new_word in held_cases:
+        run.mute_in_traffic(ring_traffic(rng, 40, 0.2, 0.45), muted)
+        run.cfg_reset_at_drain(outcome, lead_ps, 3)
+        run.write(word_address, new_word, flags=F_ABORT, apply=outcome == HELD_PERFORMED)
+        run.append(ring_traffic(rng, 120, 0.2, 0.45))
+        run.op(OP_WAIT_CFG_RELEASE, aux=run.cfg_releases)
+        run.read(word_address)
+        run.read(ADDR_BRIDGE_STATUS)
+        run.write(word_address, old_word)
+        run.read(word_address)
         run.hold()
         run.release()
         run.set_ctrl(RUN_CTRL | CTRL_DPD_BYPASS)
@@ -1547,6 +1725,67 @@ def build_test_mode(run, context, plan):
     run.drop_check()
 
 
+def broken_up(rng, samples):
+    """Valid traffic with scattered single invalid cycles, then the rest in
+    short bursts between short gaps."""
+    half = len(samples) // 2
+    out = [None if rng.random() < 0.03 else sample for sample in samples[:half]]
+    n = half
+    while n < len(samples):
+        burst = rng.choice((1, 2, 3, 4, 6, 9, 15))
+        out += samples[n:n + burst]
+        out += [None] * rng.choice((1, 1, 2, 3, 5))
+        n += burst
+    return out
+
+
+def build_idle(run, context, plan):
+    """Traffic, a long stretch with tvalid low in which the tables are
+    rewritten and CTRL changes, then traffic with gaps."""
+    rng = run.rng
+    generators = context.num_pulse_gen
+    before, _ = capacity_traffic(rng, 600, generators)
+    after = broken_up(rng, capacity_traffic(rng, 900, generators)[0])
+    idle_threshold = int(0.55 * 0.55 * (1 << 22))
+    idle_scale = scale_table(idle_threshold)
+    idle_gain = gain_tables(compressed=True)
+    idle_pulse = [context.pulse[generators - 1 - k] for k in range(generators)]
+
+    run.hold()
+    initial_load(run, context, plan)
+    run.release()
+    run.set_ctrl(RUN_CTRL)
+    run.append(before)
+
+    # tvalid low from here, muted while the tables are rewritten
+    run.append([None] * (LATENCY + 8))
+    run.set_ctrl(CTRL_MUTE | CTRL_CFR_EN)
+    run.append([None] * 120)
+    run.hold()
+    run.write(ADDR_THRESHOLD, idle_threshold)
+    if plan is None:
+        run.tables.scale = list(idle_scale)
+        run.tables.gain = [list(t) for t in idle_gain]
+        run.tables.pulse = [list(t) for t in idle_pulse]
+    else:
+        scale, pulse, gain = used_entries(plan, since=run.segments[-1][0])
+        run.load(ADDR_SCALE, idle_scale, scale)
+        for generator, phase in sorted(pulse):
+            run.load(ADDR_PULSE + 0x100 * generator, idle_pulse[generator], range(64 * phase, 64 * phase + 64))
+        for tap in range(3):
+            run.load(ADDR_GAIN[tap], idle_gain[tap], gain[tap])
+    run.release()
+    run.append([None] * 100)
+    run.set_ctrl(CTRL_MUTE | CTRL_DPD_BYPASS)
+    run.append([None] * 100)
+    run.set_ctrl(RUN_CTRL)
+    run.append([None] * 20)
+
+    run.append(after)
+    run.append([None] * DRAIN)
+    run.drop_check()
+
+
 # ---------------------------------------------------------------------------
 # Coverage of rounding and saturation points
 # ---------------------------------------------------------------------------
@@ -1616,6 +1855,7 @@ RUNS = [
     ("windows", build_windows, "Selector windows, ties, offsets at window edges, dispatch spacing."),
     ("gain_index", build_gain_index, "Predistorter index either side of magnitude boundaries."),
     ("test_mode", build_test_mode, "Traffic and resets with test_mode set, synchronizers bypassed."),
+    ("idle", build_idle, "Traffic, a long idle stretch with tables rewritten, traffic with gaps."),
 ]
 
 
