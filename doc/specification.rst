@@ -453,6 +453,120 @@ The block has two sign-off modes, func (test_mode 0, scan_en 0) and shift
 asynchronous-reset flip-flops of the reset synchronizers is a scan flip-flop,
 in 16 chains, 15 on clk_core and one on clk_cfg.
 
+6.4 Clock gating
+----------------
+
+Every data register bank of the data path is clocked through an ICG cell
+behind the ``clock_gate`` wrapper, whose test enable is scan_en. Each enable
+is the OR of the activity flags of every sample held in the bank's stages
+and of the sample entering its first stage, so a bank clocks until the last
+active sample has left and then holds what an inactive sample loads.
+Upstream of the canceller a sample is active when it is valid, because an
+invalid sample carries zero. From the canceller on it is active when it
+passed (valid and unmuted), because the canceller zeroes every other sample
+(section 3.8).
+
+Some banks are read only together with their own sample, and load only for
+the samples that can use them: the detector's position stages for
+candidates, the selector's held and release registers for candidates and
+releases, and the delay line's pair and read registers for passed samples. A
+register left with other contents while its gate is closed is read only with
+the same sample's data, which is then zero (a gain word against a muted
+sample) or not a candidate. The valid, mute and bypass lines clock while any
+valid sample is in them, because the mute and bypass bits of an invalid
+sample are never read. No gate drives a RAM clock or a RAM enable, and RAM
+read data is taken only in the cycle after a read.
+
+A clk_core reset clears the flags but not the data registers, so the gates
+whose enable contains ``flush`` are held open during the reset and for 74
+cycles after it, until every stage has been reloaded. Without it a reset of
+a few cycles would leave products of samples from before the reset in the
+predistorter's tap sum, to be added to the first passed sample after it.
+Every gate over flip-flops with a synchronous reset is open while rst is
+high (section 6.2).
+
+The banks are grouped by one to a few pipeline stages of one unit, with 21
+to 677 flip-flops behind each of the 37 gates. A gate per stage would need
+about a hundred gates, many with too few flip-flops for the tree builder to
+buffer the gate's output, while a gate per unit would keep a whole unit
+clocked for one sample. The ICG sits above its flip-flops in the tree and
+samples its enable earlier than they sample their data, so apart from the
+pin gate and the coefficient unit's value gate (whose enable includes the
+threshold compare) every enable is an OR of registered flags, at most 23 of
+them (the dispatch counters), three or four gate levels deep. The enables
+have not yet been timed in a placed build.
+
+The gates are listed in the following table. A sample range such as
+"passed 61 to 67" means a passed sample at any of those stages (section 4),
+and ``flush`` contains rst. Units of the crest-factor reducer are under
+u_crest_factor_reducer. Flip-flop counts are from a generic synthesis of the
+RTL with the hierarchy kept.
+
+=====================  ===========================  ==========  =======================================
+Unit instance          Gate                         Flip-flops  Enable
+=====================  ===========================  ==========  =======================================
+u_input_stage          u_pin_gate                   32          s_axis_tvalid, from its pin
+u_peak_detector        u_magnitude_gate             116         flush, valid 0 to 2
+u_peak_detector        u_neighbour_gate             100         flush, valid 2 to 4
+u_peak_detector        u_position_gate              94          above threshold 4, candidate 5 to 10
+u_coefficient_unit     u_front_gate                 64          eligible 0 to 1
+u_coefficient_unit     u_value_gate                 677         above threshold 2 to 10
+u_coefficient_unit     u_lookup_gate                32          above threshold 4 (scale read data)
+u_peak_selector        u_peak_gate                  100         candidate 11, release
+u_pulse_dispatch       u_counter_gate               21          rst, release, a clearance above 0
+u_pulse_generator[k]   u_job_gate                   34 each     take
+u_pulse_generator[k]   u_coefficient_gate           32 each     read data of tap 0
+u_pulse_generator[k]   u_pipeline_gate              290 each    tap in flight
+u_delay_line           g_flag_slice[0].u_flag_gate  45          rst, valid 0 to 15
+u_delay_line           g_flag_slice[1].u_flag_gate  45          rst, valid 15 to 30
+u_delay_line           g_flag_slice[2].u_flag_gate  45          rst, valid 30 to 45
+u_delay_line           g_flag_slice[3].u_flag_gate  39          rst, valid 45 to 58
+u_delay_line           u_previous_gate              32          passed 0
+u_delay_line           u_delayed_gate               64          passed 56 to 58
+u_pulse_canceller      u_data_gate                  138         flush, passed 58 to 61
+u_predistorter         u_flag_gate                  31          rst, valid 61 to 73
+u_predistorter         u_index_gate                 211         flush, passed 61 to 67
+u_predistorter         u_sample_gate                352         flush, passed 61 to 69
+u_predistorter         g_tap[m].u_product_gate      384 each    flush, passed 69 to 71
+u_predistorter         u_sum_gate                   234         flush, passed 71 to 73
+u_output_stage         u_data_gate                  32          rst, passed 73 to 74
+u_reg_file             u_capture_gate               47          request capture
+u_reg_file             u_response_gate              32          response load
+u_reg_file             u_register_gate              44          rst, register write, dropped peak
+u_cfg_bridge           u_hold_gate                  47          request start, on clk_cfg
+=====================  ===========================  ==========  =======================================
+
+The pin gate's enable comes straight from the s_axis_tvalid pin. Its path
+has the 489 ps that the 400 ps input budget leaves, less the lead of the
+ICG's clock on the mean clock arrival of the registers.
+
+In all, 4,894 of the 5,148 flip-flops are behind a gate. The banks that stay
+on the ungated clock are listed in the following table.
+
+=========================================  ==========  ============================================
+Bank                                       Flip-flops  Reason
+=========================================  ==========  ============================================
+Reset synchronizers, core reset monitor    12          reset release and assertion alignment
+Request and response synchronizers         4           crossings, which must see every edge
+Input stage pin_valid and pin_reset        2           tvalid pin register and reset alignment
+Input stage MUTE, CFR_EN and DPD_BYPASS    3           sampled every cycle, and the table access
+                                                       drain counts every cycle's MUTE
+Input stage flush counter                  8           runs from the reset and drives enables
+Delay line RAM pointers                    15          RAM enables and addresses alternate every
+                                                       cycle
+Control flags of six units                 43          the registered flags that the enables are
+                                                       made of: detector 15, coefficient unit 9,
+                                                       canceller 9, selector 7, output stage 2,
+                                                       dispatch 1, too few per unit for a gate
+                                                       that the tree builder can buffer
+Pulse generator sequence                   60          RAM enables, addresses and tap flags, 20
+                                                       per generator
+Register file control                      20          transfer state, drain counter, table
+                                                       enables
+Register bridge registers                  87          port, output and state registers of the
+                                                       clk_cfg domain, outside the data path
+=========================================  ==========  ============================================
+
 7. Size and floorplan
 =====================
 
@@ -559,8 +673,11 @@ so the chains invert). There are 16 chains, stitched by location after
 global placement: 15 on clk_core of 332 to 333 flip-flops, and one on
 clk_cfg of 140 (scan_in[15] and scan_out[15]).
 No chain ends on a synchronizer's first stage. The clock gates are ICG cells
-behind a wrapper whose test enable is scan_en, and no gate drives a RAM
-clock.
+behind a wrapper whose test enable is scan_en, so every gate is open during
+shift. They gate the register banks of every data-path unit (input stage,
+detector, coefficient unit, selector and dispatch, pulse generators, delay
+line, canceller, predistorter and output stage) and of the register port
+(section 6.4), and no gate drives a RAM clock.
 
 In func mode the scan inputs and outputs carry no data. The scan inputs have
 a false path, because the scan flip-flop's scan-input timing arc is not
@@ -586,11 +703,15 @@ and goes through the same bench, coverage and mutants checks.
 
 The changes since the freeze are listed in the following table.
 
-=======  ==========================================  ==============================
-Commit   Change                                      Reason
-=======  ==========================================  ==============================
-2c3123f  Two flip-flops after each reset              review finding DR-12: the
-         synchronizer, ahead of every synchronous     asynchronous assertion edge
-         reset and clock-gate enable                  reached D pins and an ICG
-                                                      enable
-=======  ==========================================  ==============================
+=========  ==========================================  ==============================
+Commit     Change                                      Reason
+=========  ==========================================  ==============================
+2c3123f    Two flip-flops after each reset             review finding DR-12: the
+           synchronizer, ahead of every synchronous    asynchronous assertion edge
+           reset and clock-gate enable                 reached D pins and an ICG
+                                                       enable
+(pending)  Clock gates on every data-path register     the requirements' clock
+           bank, held open for 74 cycles after each    gating throughout: data-path
+           clk_core reset (section 6.4)                registers clocked every cycle
+                                                       in idle periods
+=========  ==========================================  ==============================

@@ -8,6 +8,7 @@ module crest_factor_reducer #(
     input  logic                        clk,
     input  logic                        rst,
     input  logic                        scan_en,
+    input  logic                        flush,
     input  logic [15:0]                 sample_i,
     input  logic [15:0]                 sample_q,
     input  logic                        sample_valid,
@@ -54,8 +55,11 @@ module crest_factor_reducer #(
     peak_detector u_peak_detector (
         .clk              (clk),
         .rst              (rst),
+        .scan_en          (scan_en),
+        .flush            (flush),
         .sample_i         (sample_i),
         .sample_q         (sample_q),
+        .sample_valid     (sample_valid),
         .sample_eligible  (sample_eligible),
         .threshold        (threshold),
         .magnitude        (magnitude),
@@ -96,6 +100,7 @@ module crest_factor_reducer #(
     peak_selector u_peak_selector (
         .clk                     (clk),
         .rst                     (rst),
+        .scan_en                 (scan_en),
         .candidate               (candidate),
         .candidate_magnitude     (candidate_magnitude),
         .candidate_coefficient_i (candidate_coefficient_i),
@@ -114,6 +119,7 @@ module crest_factor_reducer #(
     ) u_pulse_dispatch (
         .clk              (clk),
         .rst              (rst),
+        .scan_en          (scan_en),
         .release_valid    (release_valid),
         .release_position (release_position),
         .take             (take),
@@ -158,6 +164,7 @@ module crest_factor_reducer #(
     delay_line u_delay_line (
         .clk                 (clk),
         .rst                 (rst),
+        .scan_en             (scan_en),
         .sample_i            (sample_i),
         .sample_q            (sample_q),
         .sample_valid        (sample_valid),
@@ -181,6 +188,8 @@ module crest_factor_reducer #(
     ) u_pulse_canceller (
         .clk                  (clk),
         .rst                  (rst),
+        .scan_en              (scan_en),
+        .flush                (flush),
         .delayed_i            (delayed_i),
         .delayed_q            (delayed_q),
         .delayed_valid        (delayed_valid),

@@ -5,6 +5,7 @@
 module delay_line (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
     input  logic [15:0] sample_i,
     input  logic [15:0] sample_q,
     input  logic        sample_valid,
@@ -26,6 +27,10 @@ module delay_line (
     // Stage 0 to stage 58
     localparam int DEPTH = 58;
 
+    // Flag line stages per clock gate
+    localparam int SLICE_DEPTH = 15;
+    localparam int SLICES      = (DEPTH + SLICE_DEPTH - 1) / SLICE_DEPTH;
+
     // A pair written in cycle t is read in cycle t + 55, and its samples leave
     // in cycles t + 57 and t + 58. The read pointer starts 28 words behind the
     // write pointer, so the two addresses never meet.
@@ -38,17 +43,51 @@ module delay_line (
     logic [DEPTH-1:0] valid_line;
     logic [DEPTH-1:0] mute_line;
     logic [DEPTH-1:0] bypass_line;
+    logic [DEPTH-1:0] valid_chain;
+    logic [DEPTH-1:0] mute_chain;
+    logic [DEPTH-1:0] bypass_chain;
 
-    always_ff @(posedge clk) begin
-        if (rst) begin
-            valid_line  <= '0;
-            mute_line   <= '1;
-            bypass_line <= '1;
-        end else begin
-            valid_line  <= {valid_line[DEPTH-2:0], sample_valid};
-            mute_line   <= {mute_line[DEPTH-2:0], sample_mute};
-            bypass_line <= {bypass_line[DEPTH-2:0], sample_dpd_bypass};
+    // Flags of the samples entering each stage
+    assign valid_chain  = {valid_line[DEPTH-2:0], sample_valid};
+    assign mute_chain   = {mute_line[DEPTH-2:0], sample_mute};
+    assign bypass_chain = {bypass_line[DEPTH-2:0], sample_dpd_bypass};
+
+    // Each slice clocks while a valid sample enters or is held in it. Mute
+    // and bypass of an invalid sample are never read, so they may stand.
+    for (genvar slice = 0; slice < SLICES; slice++) begin : g_flag_slice
+        localparam int LOW  = slice * SLICE_DEPTH;
+        localparam int HIGH = (LOW + SLICE_DEPTH > DEPTH) ? DEPTH - 1 : LOW + SLICE_DEPTH - 1;
+
+        logic [HIGH:LOW] valid_stage;
+        logic [HIGH:LOW] mute_stage;
+        logic [HIGH:LOW] bypass_stage;
+        logic            slice_enable;
+        logic            slice_clk;
+
+        assign slice_enable = rst | valid_chain[LOW] | (|valid_stage);
+
+        clock_gate u_flag_gate (
+            .clk         (clk),
+            .enable      (slice_enable),
+            .test_enable (scan_en),
+            .gated_clk   (slice_clk)
+        );
+
+        always_ff @(posedge slice_clk) begin
+            if (rst) begin
+                valid_stage  <= '0;
+                mute_stage   <= '1;
+                bypass_stage <= '1;
+            end else begin
+                valid_stage  <= valid_chain[HIGH:LOW];
+                mute_stage   <= mute_chain[HIGH:LOW];
+                bypass_stage <= bypass_chain[HIGH:LOW];
+            end
         end
+
+        assign valid_line[HIGH:LOW]  = valid_stage;
+        assign mute_line[HIGH:LOW]   = mute_stage;
+        assign bypass_line[HIGH:LOW] = bypass_stage;
     end
 
     assign delayed_valid      = valid_line[DEPTH-1];
@@ -85,9 +124,22 @@ module delay_line (
     // Sample pairs
     // =======================================================================
 
+    // The canceller passes a stored sample only if it entered valid and
+    // unmuted, so the pair register loads only such samples.
+    logic        previous_enable;
+    logic        previous_clk;
     logic [31:0] previous_sample;
 
-    always_ff @(posedge clk) begin
+    assign previous_enable = sample_valid & ~sample_mute;
+
+    clock_gate u_previous_gate (
+        .clk         (clk),
+        .enable      (previous_enable),
+        .test_enable (scan_en),
+        .gated_clk   (previous_clk)
+    );
+
+    always_ff @(posedge previous_clk) begin
         previous_sample <= {sample_q, sample_i};
     end
 
@@ -98,10 +150,26 @@ module delay_line (
     // Read side, stage 58
     // =======================================================================
 
-    logic [31:0] upper_sample;
-    logic [31:0] delayed_next;
+    // Clocked while a valid, unmuted sample is at stage 56 to 58. Both
+    // registers reach only their own sample's result in the canceller, which
+    // is zero for any other sample.
+    logic [DEPTH:DEPTH-2] delayed_pass;
+    logic                 delayed_enable;
+    logic                 delayed_clk;
+    logic [31:0]          upper_sample;
+    logic [31:0]          delayed_next;
 
-    always_ff @(posedge clk) begin
+    assign delayed_pass   = valid_line[DEPTH-1:DEPTH-3] & ~mute_line[DEPTH-1:DEPTH-3];
+    assign delayed_enable = |delayed_pass;
+
+    clock_gate u_delayed_gate (
+        .clk         (clk),
+        .enable      (delayed_enable),
+        .test_enable (scan_en),
+        .gated_clk   (delayed_clk)
+    );
+
+    always_ff @(posedge delayed_clk) begin
         if (data_cycle) begin
             upper_sample <= delay_read_data[63:32];
         end
@@ -110,7 +178,7 @@ module delay_line (
     // A word from before a reset is zeroed by its valid flag
     assign delayed_next = data_cycle ? delay_read_data[31:0] : upper_sample;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge delayed_clk) begin
         if (valid_line[DEPTH-2]) begin
             {delayed_q, delayed_i} <= delayed_next;
         end else begin

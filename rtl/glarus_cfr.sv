@@ -41,6 +41,7 @@ module glarus_cfr #(
   // Resets
   logic                        core_reset;
   logic                        cfg_reset;
+  logic                        flush;
 
   // Register bridge
   logic                        request;
@@ -181,6 +182,7 @@ module glarus_cfr #(
   input_stage u_input_stage (
     .clk               (clk_core),
     .rst               (core_reset),
+    .scan_en           (scan_en),
     .s_axis_tdata      (s_axis_tdata),
     .s_axis_tvalid     (s_axis_tvalid),
     .ctrl_mute         (ctrl_mute),
@@ -191,7 +193,8 @@ module glarus_cfr #(
     .sample_valid      (sample_valid),
     .sample_mute       (sample_mute),
     .sample_cfr_enable (sample_cfr_enable),
-    .sample_dpd_bypass (sample_dpd_bypass)
+    .sample_dpd_bypass (sample_dpd_bypass),
+    .flush             (flush)
   );
 
   crest_factor_reducer #(
@@ -200,6 +203,7 @@ module glarus_cfr #(
     .clk                  (clk_core),
     .rst                  (core_reset),
     .scan_en              (scan_en),
+    .flush                (flush),
     .sample_i             (sample_i),
     .sample_q             (sample_q),
     .sample_valid         (sample_valid),
@@ -230,6 +234,8 @@ module glarus_cfr #(
   predistorter u_predistorter (
     .clk                  (clk_core),
     .rst                  (core_reset),
+    .scan_en              (scan_en),
+    .flush                (flush),
     .cancelled_i          (cancelled_i),
     .cancelled_q          (cancelled_q),
     .cancelled_valid      (cancelled_valid),
@@ -247,6 +253,7 @@ module glarus_cfr #(
   output_stage u_output_stage (
     .clk           (clk_core),
     .rst           (core_reset),
+    .scan_en       (scan_en),
     .result_i      (result_i),
     .result_q      (result_q),
     .result_valid  (result_valid),

@@ -5,8 +5,11 @@
 module peak_detector (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
+    input  logic        flush,
     input  logic [15:0] sample_i,
     input  logic [15:0] sample_q,
+    input  logic        sample_valid,
     input  logic        sample_eligible,
     input  logic [23:0] threshold,
     output logic [23:0] magnitude,
@@ -17,6 +20,59 @@ module peak_detector (
 );
 
     localparam int LINE_DEPTH = 5;
+
+    // =======================================================================
+    // Clock gates
+    // =======================================================================
+
+    // Stages 1 to 4 clock while a valid sample enters or is held there, so an
+    // idle register holds the zero magnitude that the next valid sample's
+    // neighbour test expects. Stages 5 to 11 serve only candidates.
+    logic [4:1]            valid_line;
+    logic                  above_3;
+    logic                  above_4;
+    logic                  candidate_5;
+    logic                  candidate_6;
+    logic [LINE_DEPTH-1:0] candidate_line;
+    logic                  magnitude_enable;
+    logic                  neighbour_enable;
+    logic                  position_enable;
+    logic                  magnitude_clk;
+    logic                  neighbour_clk;
+    logic                  position_clk;
+
+    always_ff @(posedge clk) begin
+        if (rst) begin
+            valid_line <= '0;
+        end else begin
+            valid_line <= {valid_line[3:1], sample_valid};
+        end
+    end
+
+    assign magnitude_enable = flush | sample_valid | valid_line[1] | valid_line[2];
+    assign neighbour_enable = flush | valid_line[2] | valid_line[3] | valid_line[4];
+    assign position_enable  = above_4 | candidate_5 | candidate_6 | (|candidate_line[LINE_DEPTH-2:0]);
+
+    clock_gate u_magnitude_gate (
+        .clk         (clk),
+        .enable      (magnitude_enable),
+        .test_enable (scan_en),
+        .gated_clk   (magnitude_clk)
+    );
+
+    clock_gate u_neighbour_gate (
+        .clk         (clk),
+        .enable      (neighbour_enable),
+        .test_enable (scan_en),
+        .gated_clk   (neighbour_clk)
+    );
+
+    clock_gate u_position_gate (
+        .clk         (clk),
+        .enable      (position_enable),
+        .test_enable (scan_en),
+        .gated_clk   (position_clk)
+    );
 
     // =======================================================================
     // Squared magnitude
@@ -36,7 +92,7 @@ module peak_detector (
     assign signed_q = sample_q;
 
     // Each square as x times its low and high byte, stage 1
-    always_ff @(posedge clk) begin
+    always_ff @(posedge magnitude_clk) begin
         square_low_i  <= signed_i * $signed({1'b0, sample_i[7:0]});
         square_low_q  <= signed_q * $signed({1'b0, sample_q[7:0]});
         square_high_i <= signed_i * $signed(sample_i[15:8]);
@@ -46,7 +102,7 @@ module peak_detector (
     // Upper 24 bits of the sum of squares, stage 2
     assign square_sum = (32'(square_high_i) <<< 8) + 32'(square_low_i) + (32'(square_high_q) <<< 8) + 32'(square_low_q);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge magnitude_clk) begin
         magnitude <= 24'(square_sum >>> 8);
     end
 
@@ -70,12 +126,9 @@ module peak_detector (
     logic [23:0] magnitude_4;
     logic        rising_3;
     logic        rising_4;
-    logic        above_3;
-    logic        above_4;
-    logic        candidate_5;
 
     // Neighbour magnitudes and rise flags
-    always_ff @(posedge clk) begin
+    always_ff @(posedge neighbour_clk) begin
         magnitude_3 <= magnitude;
         magnitude_4 <= magnitude_3;
         rising_3    <= magnitude > magnitude_3;
@@ -111,7 +164,6 @@ module peak_detector (
     logic signed [27:0] slope_scaled_5;
     logic               quarter_low;
     logic               quarter_high;
-    logic               candidate_6;
     logic        [1:0]  phase_6;
     logic               offset_6;
 
@@ -121,7 +173,7 @@ module peak_detector (
                           - $signed({2'b00, magnitude_4})
                           - $signed({2'b00, magnitude});
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge neighbour_clk) begin
         slope_4     <= slope_next;
         curvature_4 <= curvature_next;
     end
@@ -130,7 +182,7 @@ module peak_detector (
     assign slope_size_4     = slope_4[24] ? 24'(-slope_4) : slope_4[23:0];
     assign curvature_wide_4 = 28'(curvature_4);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge position_clk) begin
         slope_size_5       <= slope_size_4;
         slope_negative_5   <= slope_4[24];
         curvature_5        <= curvature_wide_4;
@@ -150,7 +202,7 @@ module peak_detector (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge position_clk) begin
         if (!quarter_low) begin
             phase_6 <= 2'd0;
         end else if (quarter_high) begin
@@ -167,7 +219,6 @@ module peak_detector (
     // Alignment with the coefficient, stage 11
     // =======================================================================
 
-    logic [LINE_DEPTH-1:0] candidate_line;
     logic [1:0]            phase_line  [LINE_DEPTH];
     logic                  offset_line [LINE_DEPTH];
 
@@ -179,7 +230,7 @@ module peak_detector (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge position_clk) begin
         phase_line[0]  <= phase_6;
         offset_line[0] <= offset_6;
         for (int stage = 1; stage < LINE_DEPTH; stage++) begin

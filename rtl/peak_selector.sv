@@ -5,6 +5,7 @@
 module peak_selector (
     input  logic        clk,
     input  logic        rst,
+    input  logic        scan_en,
     input  logic        candidate,
     input  logic [23:0] candidate_magnitude,
     input  logic [15:0] candidate_coefficient_i,
@@ -50,6 +51,25 @@ module peak_selector (
     end
 
     // =======================================================================
+    // Clock gate
+    // =======================================================================
+
+    // The held peak changes only with a candidate, and the release register
+    // is read only with release_valid. The enable is taken from the
+    // registered flags, never from the compare.
+    logic peak_enable;
+    logic peak_clk;
+
+    assign peak_enable = candidate | releasing;
+
+    clock_gate u_peak_gate (
+        .clk         (clk),
+        .enable      (peak_enable),
+        .test_enable (scan_en),
+        .gated_clk   (peak_clk)
+    );
+
+    // =======================================================================
     // Held peak
     // =======================================================================
 
@@ -69,7 +89,7 @@ module peak_selector (
     assign greater = candidate_magnitude > held_magnitude;
     assign load    = candidate & (vacant | greater);
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge peak_clk) begin
         if (load) begin
             held_magnitude     <= candidate_magnitude;
             held_coefficient_i <= candidate_coefficient_i;
@@ -91,7 +111,7 @@ module peak_selector (
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge peak_clk) begin
         release_coefficient_i <= held_coefficient_i;
         release_coefficient_q <= held_coefficient_q;
         release_phase         <= held_phase;

@@ -5,6 +5,8 @@
 module predistorter (
   input  logic        clk,
   input  logic        rst,
+  input  logic        scan_en,
+  input  logic        flush,
   input  logic [15:0] cancelled_i,
   input  logic [15:0] cancelled_q,
   input  logic        cancelled_valid,
@@ -51,27 +53,79 @@ module predistorter (
   logic signed [33:0]                  sum_i;
   logic signed [33:0]                  sum_q;
 
+  // Clock gates
+  // A sample that is not valid and unmuted arrives as zero, so each bank
+  // clocks only while a passed sample enters or is held in its stages, and
+  // idles holding the products of zero. A stale gain word meets only a zero
+  // sample. The flags clock while any valid sample is in flight.
+  logic [73:61] pass;
+  logic         flag_enable;
+  logic         index_enable;
+  logic         sample_enable;
+  logic         product_enable;
+  logic         sum_enable;
+  logic         flag_clk;
+  logic         index_clk;
+  logic         sample_clk;
+  logic         sum_clk;
+
+  assign pass = {valid & ~mute, cancelled_valid & ~cancelled_mute};
+
+  assign flag_enable    = rst | cancelled_valid | (|valid);
+  assign index_enable   = flush | (|pass[67:61]);
+  assign sample_enable  = flush | (|pass[69:61]);
+  assign product_enable = flush | (|pass[71:69]);
+  assign sum_enable     = flush | (|pass[73:71]);
+
+  clock_gate u_flag_gate (
+    .clk         (clk),
+    .enable      (flag_enable),
+    .test_enable (scan_en),
+    .gated_clk   (flag_clk)
+  );
+
+  clock_gate u_index_gate (
+    .clk         (clk),
+    .enable      (index_enable),
+    .test_enable (scan_en),
+    .gated_clk   (index_clk)
+  );
+
+  clock_gate u_sample_gate (
+    .clk         (clk),
+    .enable      (sample_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sample_clk)
+  );
+
+  clock_gate u_sum_gate (
+    .clk         (clk),
+    .enable      (sum_enable),
+    .test_enable (scan_en),
+    .gated_clk   (sum_clk)
+  );
+
   // Sample flags
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flag_clk) begin
     if (rst)
       valid <= '0;
     else
       valid <= {valid[72:62], cancelled_valid};
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge flag_clk) begin
     mute <= {mute[72:62], cancelled_mute};
     bypass <= {bypass[67:62], cancelled_dpd_bypass};
   end
 
   // Sample delay to the multipliers
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sample_clk) begin
     delayed_sample <= {delayed_sample[68:62], cancelled_q, cancelled_i};
   end
 
   // Table index
   magnitude_index u_magnitude_index (
-    .clk      (clk),
+    .clk      (index_clk),
     .sample_i (cancelled_i),
     .sample_q (cancelled_q),
     .index    (index)
@@ -85,19 +139,27 @@ module predistorter (
   // Gains and tap products
   for (genvar tap = 0; tap < NUM_TAPS; tap++) begin : g_tap
     logic [31:0] gain;
+    logic        product_clk;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge sample_clk) begin
       if (bypass[68])
         gain <= (tap == 0) ? UNIT_GAIN : '0;
       else
         gain <= gain_read_data[32*tap +: 32];
     end
 
+    clock_gate u_product_gate (
+      .clk         (clk),
+      .enable      (product_enable),
+      .test_enable (scan_en),
+      .gated_clk   (product_clk)
+    );
+
     // Component 0 is I and component 1 is Q.
     for (genvar g = 0; g < 2; g++) begin : g_gain
       for (genvar s = 0; s < 2; s++) begin : g_sample
         pipelined_multiplier u_multiplier (
-          .clk       (clk),
+          .clk       (product_clk),
           .operand_a (gain[16*g +: 16]),
           .operand_b (delayed_sample[69][16*s +: 16]),
           .product   (product[tap][g][s])
@@ -112,7 +174,7 @@ module predistorter (
   // Tap sum in transposed form. The tail and partial registers carry the two
   // earlier samples' products forward, so that acc[n] = P0[n] + P1[n-1] +
   // P2[n-2] takes three-input adds only.
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     tail_i <= tap_i[2];
     tail_q <= tap_q[2];
     partial_i <= 34'($signed(tap_i[1])) + 34'(tail_i);
@@ -122,7 +184,7 @@ module predistorter (
   end
 
   // Round and saturate
-  always_ff @(posedge clk) begin
+  always_ff @(posedge sum_clk) begin
     result_i <= round_saturate(sum_i);
     result_q <= round_saturate(sum_q);
   end

@@ -7,6 +7,8 @@ module pulse_canceller #(
 ) (
     input  logic                        clk,
     input  logic                        rst,
+    input  logic                        scan_en,
+    input  logic                        flush,
     input  logic [15:0]                 delayed_i,
     input  logic [15:0]                 delayed_q,
     input  logic                        delayed_valid,
@@ -60,6 +62,30 @@ module pulse_canceller #(
     end
 
     // =======================================================================
+    // Clock gate
+    // =======================================================================
+
+    // Clocked while a valid, unmuted sample enters or is held in stages 59
+    // to 61, so the output register idles at the zero that any other sample
+    // loads. The sums and differences of other samples are never used.
+    logic [61:58] pass;
+    logic         data_enable;
+    logic         data_clk;
+
+    assign pass[58]    = delayed_valid & ~delayed_mute;
+    assign pass[59]    = valid_59 & ~mute_59;
+    assign pass[60]    = valid_60 & ~mute_60;
+    assign pass[61]    = cancelled_valid & ~cancelled_mute;
+    assign data_enable = flush | (|pass);
+
+    clock_gate u_data_gate (
+        .clk         (clk),
+        .enable      (data_enable),
+        .test_enable (scan_en),
+        .gated_clk   (data_clk)
+    );
+
+    // =======================================================================
     // Pulse sum, stage 59
     // =======================================================================
 
@@ -79,7 +105,7 @@ module pulse_canceller #(
         end
     end
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
         pulse_sum_i <= pulse_total_i;
         pulse_sum_q <= pulse_total_q;
         sample_59_i <= delayed_i;
@@ -93,7 +119,7 @@ module pulse_canceller #(
     logic signed [SUM_WIDTH:0] difference_i;
     logic signed [SUM_WIDTH:0] difference_q;
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge data_clk) begin
         difference_i <= (SUM_WIDTH+1)'(sample_59_i) - (SUM_WIDTH+1)'(pulse_sum_i);
         difference_q <= (SUM_WIDTH+1)'(sample_59_q) - (SUM_WIDTH+1)'(pulse_sum_q);
     end
@@ -102,12 +128,8 @@ module pulse_canceller #(
     // Saturation and mute, stage 61
     // =======================================================================
 
-    logic pass_60;
-
-    assign pass_60 = valid_60 & ~mute_60;
-
-    always_ff @(posedge clk) begin
-        if (!pass_60) begin
+    always_ff @(posedge data_clk) begin
+        if (!pass[60]) begin
             cancelled_i <= 16'd0;
         end else if (difference_i > (SUM_WIDTH+1)'(32767)) begin
             cancelled_i <= 16'h7FFF;
@@ -118,8 +140,8 @@ module pulse_canceller #(
         end
     end
 
-    always_ff @(posedge clk) begin
-        if (!pass_60) begin
+    always_ff @(posedge data_clk) begin
+        if (!pass[60]) begin
             cancelled_q <= 16'd0;
         end else if (difference_q > (SUM_WIDTH+1)'(32767)) begin
             cancelled_q <= 16'h7FFF;

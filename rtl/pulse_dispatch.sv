@@ -7,6 +7,7 @@ module pulse_dispatch #(
 ) (
     input  logic                     clk,
     input  logic                     rst,
+    input  logic                     scan_en,
     input  logic                     release_valid,
     input  logic [3:0]               release_position,
     output logic [NUM_PULSE_GEN-1:0] take,
@@ -32,8 +33,28 @@ module pulse_dispatch #(
         assign lower_free[k+1] = lower_free[k] | free[k];
     end
 
-    // Clearance counters
-    always_ff @(posedge clk) begin
+    // Clearance counters, clocked only while one counts or a peak arrives
+    logic counting;
+    logic counter_enable;
+    logic counter_clk;
+
+    always_comb begin
+        counting = 1'b0;
+        for (int k = 0; k < NUM_PULSE_GEN; k++) begin
+            counting = counting | (clearance[k] != 7'd0);
+        end
+    end
+
+    assign counter_enable = rst | release_valid | counting;
+
+    clock_gate u_counter_gate (
+        .clk         (clk),
+        .enable      (counter_enable),
+        .test_enable (scan_en),
+        .gated_clk   (counter_clk)
+    );
+
+    always_ff @(posedge counter_clk) begin
         for (int k = 0; k < NUM_PULSE_GEN; k++) begin
             if (rst) begin
                 clearance[k] <= 7'd0;
