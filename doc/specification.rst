@@ -710,7 +710,7 @@ Commit     Change                                      Reason
            synchronizer, ahead of every synchronous    asynchronous assertion edge
            reset and clock-gate enable                 reached D pins and an ICG
                                                        enable
-(pending)  Clock gates on every data-path register     the requirements' clock
+2de30e6    Clock gates on every data-path register     the requirements' clock
            bank, held open for 74 cycles after each    gating throughout: data-path
            clk_core reset (section 6.4)                registers clocked every cycle
                                                        in idle periods
