@@ -191,6 +191,61 @@ The findings are listed in the following table.
        full whatever the later samples' CFR_EN.
      - Bench run ``control``: DPD_BYPASS set and cleared in mid-traffic and
        CFR_EN cleared just after a peak, bit-exact against the model.
+   * - DR-17
+     - The block was held to the whole 3% per rail at ideal sources on the
+       SoC's M8 crossings, while the SoC's own drop down to M8 adds to it. A
+       block at 2.9% and 2 mV of SoC drop put the cells at 3.1%.
+     - medium
+     - The 3% is shared: 2.25% (15.75 mV) for the block and 0.75%
+       (5.25 mV) for the SoC's grid down to the crossings. A goal on the
+       sign-off drop figure holds the block's share, and the integration
+       notes state both.
+     - Sign-off ``ir`` check and the goal at 2.25%.
+   * - DR-18
+     - A table write held by the drain rule ended its drain 10 ns after
+       rst_cfg_n fell. The bridge dropped its request at clk_cfg edge 3, which
+       the core saw two or three cycles after the drain ended, so the core
+       performed the write with no cfg_ack while the interface said that a
+       held access is abandoned.
+     - medium
+     - The interface states the window: an access whose drain ends at or
+       before the second clk_core edge after clk_cfg edge 3 is performed
+       without cfg_ack, and any later one is abandoned. The RTL already
+       behaved so.
+     - Bench run ``reset_cfg``: the drain ending 4.5 ns and 18 ns after
+       the pin falls, each with its outcome read back and the next access
+       checked.
+   * - DR-19
+     - The core answered a read and rst_core_n fell just after. If the
+       read-data register were cleared by the reset, the bridge could capture
+       zero or a mix of bits one clk_cfg edge later.
+     - medium
+     - The read-data register has no reset and loads only on a performed
+       transfer, so it cannot change under the bridge. The interface states
+       the outcome: acknowledged with the word read before the reset when a
+       clk_cfg edge comes between the answer and the fall, else read again
+       after the reset.
+     - Bench run ``reset_core``: ten reads of THRESHOLD, CTRL and a gain word
+       with the pin falling 1, 2 and 3 cycles after the answer, cfg_rdata
+       checked exactly.
+   * - DR-20
+     - The register map gave PULSEk at 0x1100 + 0x100 k, so PULSE1 fell at
+       0x1200 and a bench written from it loaded the wrong generator.
+     - medium
+     - PULSEk is at 0x1000 + 0x100 k, which the RTL already decoded.
+     - Bench run ``tables``: each generator's pulse loaded at its listed
+       address and one, two and three peaks sent so that each generator
+       takes a job, bit-exact against the model.
+   * - DR-21
+     - The hand-off had func-mode Liberty and SDC only, with no arcs on the
+       scan ports. The SoC chains one instance's scan_out into the next
+       one's scan_in and times shift mode from the views, so hold at the first
+       scan flip-flop, behind about 250 ps of clock tree, was never reported.
+     - medium
+     - Shift-mode timing models at SS and FF and the shift SDC with the scan
+       port budgets are handed over too.
+     - ``make views`` and the own check ``check-views``, which reads each
+       model with its SDC and times the scan ports.
 
 3. Changes after the review
 ===========================
@@ -201,9 +256,21 @@ and DR-16 held for the plan, whose text allowed the fault, but the RTL
 already behaved as the fix now states, so only the documents changed.
 
 Three changes were made to the reviewed plan after the first synthesis and
-placement. They have not been through the same independent review yet.
+placement.
 
 * ``NUM_PULSE_GEN`` is 3, which the requirements allow, because the first
   synthesis count was 70,336 cells with four generators.
 * The section widths are 20%, 35% and 45%, for the reason in DR-10.
 * The scan inputs have a false path in func mode, for the reason in DR-11.
+
+Findings DR-17 to DR-21 came from a third review, of the specification,
+interface and integration notes as they stood after the first signed-off
+build, with the requirements. It read the three changes above (first-fit
+dispatch on pulse bases with three generators, the section widths against
+cell area, and the func-mode scan false paths with their reasons) and found
+no fault in them. DR-18 to DR-20 held for the documents only, because the
+RTL already behaved as the fix states.
+
+The clock gates on every data-path bank (specification, section 6.4) were
+added after that review, for the requirements' clock gating throughout, and
+have not been reviewed independently.
