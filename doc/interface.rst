@@ -152,8 +152,12 @@ STATUS          0       TABLE_LOCKED     0         a table-set write was dropped
 THRESHOLD       23:0    T2               0xFFFFFF  squared threshold
 DROP_COUNT      15:0    COUNT            0         saturating count, any write clears it
 BRIDGE_STATUS   0       CORE_IN_RESET    -         clk_core's domain is in reset (live)
-BRIDGE_STATUS   1       CORE_RESET_SEEN  1         sticky, set by every clk_core reset
+BRIDGE_STATUS   1       CORE_RESET_SEEN  1         sticky, set by a clk_core reset (see below)
 ==============  ======  ===============  ========  ==============================================
+
+CORE_RESET_SEEN is set by every clk_core reset in func mode. In test mode
+it is set only when a rising edge of clk_cfg finds rst_core_n low (Glarus-CFR
+Specification, section 6.2).
 
 Unused bits read 0. Registers have no read side effects. W1C bits are
 cleared by writing 1. CORE_IN_RESET follows rst_core_n through a clk_cfg

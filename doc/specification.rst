@@ -417,7 +417,12 @@ low with both clocks running. Until edge 3 of each clock the ports of that
 domain are undefined, so m_axis_tvalid, m_axis_tdata, cfg_ack and cfg_rdata
 can show any value there. From edge 3 they hold their reset values. In func
 mode a low pulse of any length resets the domain, because the asynchronous
-stages hold it. In test mode the pin must stay low for at least three edges.
+stages hold it. In test mode the pin must stay low for at least three edges
+of its own clock.
+In test mode the bridge's monitor of rst_core_n also loses its asynchronous
+stages and samples the pin only at clk_cfg edges, so a clk_core reset sets
+BRIDGE_STATUS.CORE_RESET_SEEN only when a rising edge of clk_cfg finds
+rst_core_n low.
 
 The effect of each reset is listed in the following table.
 

@@ -86,6 +86,7 @@ DRAIN = 100                     # quiet samples before a register check of the d
 RESET_ENTRY = 2                 # clk_core edges that still run normally after rst_core_n falls
 RESET_DROPPED = 4               # samples dropped after rst_core_n rises
 RESET_DROPPED_TEST_MODE = 2
+TEST_MODE_MIN_RESET = 3         # clk_core edges that rst_core_n must stay low in test mode
 PRESET = 4                      # samples in reset at the start of every run
 RUN_CTRL = CTRL_CFR_EN          # unmuted, CFR on, predistorter on
 IDLE_CYCLES = 2100              # workload's idle window for power, after the last output
@@ -1462,6 +1463,18 @@ def mid_pulse_all(rng, count, generators):
     return samples
 
 
+def traffic_to_mid_pulse(run, rng, generators):
+    """Traffic after which a clk_core reset whose pin falls at the next
+    sample acts while every generator is in mid-pulse."""
+    run.append(mid_pulse_all(rng, 300, generators))
+    run.op(OP_WAIT_CORE_RELEASE, aux=run.core_releases + 1)
+    acting = run.index() + RESET_ENTRY
+    busy = sorted(job["generator"] for job in segment_jobs(run)
+                  if job["base"] + 26 < acting < job["base"] + 26 + 63)
+    if busy != list(range(generators)):
+        raise AssertionError(f"{run.name}: generators {busy} in mid-pulse at the reset, not all")
+
+
 def restart(run, rng, count=300, first_quiet=0, ctrl=RUN_CTRL):
     """Check the registers after a reset, set THRESHOLD and CTRL, then traffic."""
     run.hold()
@@ -1537,20 +1550,13 @@ def build_reset_core(run, context, plan):
 
     # DR-6 on every generator: each one in mid-pulse when the reset acts,
     # two samples after the pin falls, then traffic without peaks
-    run.append(mid_pulse_all(rng, 300, context.num_pulse_gen))
-    run.op(OP_WAIT_CORE_RELEASE, aux=run.core_releases + 1)
-    acting = run.index() + RESET_ENTRY
-    busy = sorted(job["generator"] for job in segment_jobs(run)
-                  if job["base"] + 26 < acting < job["base"] + 26 + 63)
-    if busy != list(range(context.num_pulse_gen)):
-        raise AssertionError(f"{run.name}: generators {busy} in mid-pulse at the reset, not all")
+    traffic_to_mid_pulse(run, rng, context.num_pulse_gen)
     run.core_reset(24, reset_traffic(rng, 124, peaks=False))
     restart(run, rng, 0, first_quiet=200)
 
     # the shortest clk_core reset, one sample long, in mid-traffic and
     # mid-pulse, so that the pipeline is cleared by the reset's own edges only
-    run.append(mid_pulse_all(rng, 300, context.num_pulse_gen))
-    run.op(OP_WAIT_CORE_RELEASE, aux=run.core_releases + 1)
+    traffic_to_mid_pulse(run, rng, context.num_pulse_gen)
     run.core_reset(1, reset_traffic(rng, 100, peaks=False))
     restart(run, rng, 150, first_quiet=120)
     run.append([None] * DRAIN)
@@ -1721,6 +1727,26 @@ def build_test_mode(run, context, plan):
     run.op(OP_WAIT_CFG_RELEASE, aux=run.cfg_releases)
     run.read(ADDR_ID)
     run.read(ADDR_BRIDGE_STATUS)
+
+    # shortest test-mode reset, generators in mid-pulse
+    # DPD bypass is off, so products left from before the reset would reach
+    # the first outputs after it. The bridge samples rst_core_n only at
+    # clk_cfg edges here, and a pulse of three clk_core edges can fall
+    # between two, so CORE_RESET_SEEN is not checked after it.
+    run.set_ctrl(RUN_CTRL)
+    traffic_to_mid_pulse(run, rng, context.num_pulse_gen)
+    run.core_reset(TEST_MODE_MIN_RESET, reset_traffic(rng, 100, peaks=False))
+    run.hold()
+    for address in (ADDR_CTRL, ADDR_THRESHOLD, ADDR_DROP_COUNT, ADDR_STATUS):
+        run.read(address)
+    run.read(ADDR_BRIDGE_STATUS, mask=model.BRIDGE_CORE_IN_RESET)
+    run.write(ADDR_BRIDGE_STATUS, model.BRIDGE_CORE_RESET_SEEN)
+    run.read(ADDR_BRIDGE_STATUS)
+    run.write(ADDR_THRESHOLD, THRESHOLD)
+    run.release()
+    run.set_ctrl(RUN_CTRL)
+    run.append(reset_traffic(rng, 120, peaks=False))
+    run.append(reset_traffic(rng, 150))
     run.append([None] * DRAIN)
     run.drop_check()
 
