@@ -182,7 +182,8 @@ OWN_DIR      := $(BUILD)/own_checks
 OWN_NETLIST  := $(OWN_DIR)/$(basename $(notdir $(OWN_ODB))).v
 CELL_MODELS  := $(OWN_DIR)/asap7_cells.v
 OWN_OPENROAD := openroad -no_init -no_splash -threads 4 -exit
-OWN_CHECKS   := scan-shift clock-tree cell-mix netlist-latency reset-xcheck reset-paths
+OWN_CHECKS   := scan-shift clock-tree cell-mix netlist-latency reset-xcheck reset-paths gating-share \
+                gating-equivalence
 
 .PHONY: $(OWN_CHECKS)
 
@@ -222,3 +223,12 @@ reset-xcheck:
 reset-paths: $(OWN_NETLIST)
 	python3 scripts/reset_paths.py $(VIEWS)/synth.v
 	python3 scripts/reset_paths.py $(OWN_NETLIST)
+
+gating-share: $(OWN_NETLIST)
+	python3 scripts/gating_share.py $(VIEWS)/synth.v
+	python3 scripts/gating_share.py $(OWN_NETLIST)
+
+# Ports of the RTL against those with every gate but the load enables held open
+gating-equivalence:
+	FLOW_HOME=$(FLOW_HOME) GATING_EQUIVALENCE_DIR=$(abspath $(BUILD))/gating_equivalence \
+	  scripts/gating_equivalence.sh

@@ -689,6 +689,47 @@ a false path, because the scan flip-flop's scan-input timing arc is not
 conditioned on scan_en, so case analysis alone does not remove those paths.
 scan_out has a false path with the same reason. Both are timed in shift mode.
 
+Mutants that no port can show
+-----------------------------
+
+The sign-off mutants check draws 30 mutants over the RTL and catches 24 of
+them with the bench, against a bar of 26, and the miss stands in
+signoff/pending. The six survivors change no port value in any cycle, so
+no port-level simulation without delays can show them. They are listed in
+the following table with the reason.
+
+==========  ===============================================  ==========================================
+Mutants     Change                                           Why no port shows it
+==========  ===============================================  ==========================================
+7, 29       a clock-gate enable term stuck at 1 (delay line  the bank also loads in cycles in which it
+            flag slice, predistorter sum)                    would hold, and every gated register is
+                                                             read only with its own sample, which is
+                                                             then invalid or muted and zeroed
+11, 95      the post-reset flush ends after 36 cycles, or    the zeros loaded after the reset have
+            never ends                                       passed the predistorter 14 edges after
+                                                             the shortest reset, so a longer flush
+                                                             only clocks registers for longer
+18          the delay RAM's write enable stuck at 1          the extra write goes to the address that
+                                                             the next cycle writes with the whole
+                                                             pair, 28 words ahead of the read pointer
+21          one generator's tap flag stuck at 1              the pipeline holds the product of a zero
+                                                             tap between pulses; a stale product after
+                                                             a one-edge reset, shorter than any reset
+                                                             the pins can give, meets a sample that
+                                                             the reset made invalid
+22          bit 17 of the rounded predistorter sum forced    setting that bit cannot move a value
+            to 1 in the compare against +32767 only          across 32767, which an enumeration of all
+                                                             2^20 sums confirmed
+==========  ===============================================  ==========================================
+
+The own check ``gating-equivalence`` stands in for the mutants of the first
+two rows. It runs the design with its gates and again with every gate held
+open, under the same seeded random traffic, resets and table loads, and
+compares every port in every cycle. Seven gates stay closed in the second
+run, because they are the only load enable of their registers: the
+response gate of the register file, and the job and coefficient gates of
+each generator.
+
 9. RTL freeze
 =============
 
