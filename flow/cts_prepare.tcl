@@ -34,3 +34,20 @@ foreach inst [$block getInsts] {
   lappend ::ram_clock_pins [list [$inst getName] $pins]
 }
 puts "cts_prepare: [llength $::ram_clock_pins] RAMs taken off clk_core"
+
+# ---------------------------------------------------------------------------
+# Clock gate drive
+# ---------------------------------------------------------------------------
+
+# The RTL's wrapper names the kit's smallest gate. A gate that drives its
+# flip-flops without a tree of its own ends up last in the tree, so every
+# gate is swapped for the LVT gate of three times the drive.
+set gate_master [[ord::get_db] findMaster ICGx3_ASAP7_75t_L]
+set swapped 0
+foreach inst [$block getInsts] {
+  if {[string match ICGx1_* [[$inst getMaster] getName]]} {
+    $inst swapMaster $gate_master
+    incr swapped
+  }
+}
+puts "cts_prepare: $swapped clock gates swapped to [$gate_master getName]"

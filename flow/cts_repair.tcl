@@ -56,11 +56,11 @@ if {[llength $leaves] == 0} {
 # RAM clocks on the register tree
 # ---------------------------------------------------------------------------
 
-# Each RAM gets a buffer of its own beside its clock pin, fed from the input
-# of the nearest leaf buffer, so that it is clocked with the registers near
-# it and loads no leaf net with a 25 fF macro pin. A leaf's BUFx12 with that
-# pin alone put two RAMs 2 to 3 ps after the latest flip-flop, so the RAM
-# buffer is the faster BUFx12f.
+# Each RAM gets a buffer of its own beside its clock pin, fed from the tree
+# above the nearest ungated leaf buffer, so that it is clocked with the
+# registers near it and loads no leaf net with a 25 fF macro pin. A leaf's
+# BUFx12 with that pin alone put two RAMs 2 to 3 ps after the latest
+# flip-flop, so the RAM buffer is the faster BUFx12f.
 set ram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
 set count 0
 foreach entry $::ram_clock_pins {
@@ -81,10 +81,19 @@ foreach entry $::ram_clock_pins {
     }
   }
 
+  # The gated banks' trees are a level deeper than the sparse ungated one,
+  # so the RAM buffer takes its clock from the net above the leaf's input.
+  set feed [[$nearest findITerm A] getNet]
+  foreach iterm [$feed getITerms] {
+    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
+      set feed [[[$iterm getInst] findITerm A] getNet]
+    }
+  }
+
   set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$count]
   set net [odb::dbNet_create $block clknet_ram_$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
+  [$buffer findITerm A] connect $feed
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     [$ram findITerm $pin] connect $net
@@ -103,6 +112,85 @@ foreach entry $::ram_clock_pins {
   puts "cts_repair: $name ($pins) on [$buffer getName], beside [$nearest getName], [expr {$best / $microns}] um away"
   incr count
 }
+
+# ---------------------------------------------------------------------------
+# Far sinks of the ungated tree
+# ---------------------------------------------------------------------------
+
+# The ungated clk_core flip-flops are few and scattered, so the tree builder
+# hangs some of them on a leaf buffer 100 um away, whose net then misses the
+# clock slew limit and arrives last. Each group of such flip-flops gets a
+# buffer of its own beside it, fed from the net above its leaf buffer, so it
+# keeps the leaf's depth with a short leaf wire.
+set far_limit [expr {30 * $microns}]
+set group_size [expr {20 * $microns}]
+set leaf_master [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set moved 0
+set added 0
+foreach leaf $leaves {
+  set leaf_net [[$leaf findITerm Y] getNet]
+  set upper_net [[$leaf findITerm A] getNet]
+  lassign [$leaf getLocation] leaf_x leaf_y
+  set far {}
+  foreach iterm [$leaf_net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set sink [$iterm getInst]
+    if {![string match SDFH* [[$sink getMaster] getName]]} {
+      continue
+    }
+    lassign [$sink getLocation] x y
+    if {abs($x - $leaf_x) + abs($y - $leaf_y) > $far_limit} {
+      lappend far [list $iterm $x $y]
+    }
+  }
+  while {[llength $far] > 0} {
+    lassign [lindex $far 0] first x0 y0
+    set group {}
+    set rest {}
+    foreach entry $far {
+      lassign $entry iterm x y
+      if {abs($x - $x0) + abs($y - $y0) <= $group_size} {
+        lappend group $entry
+      } else {
+        lappend rest $entry
+      }
+    }
+    set far $rest
+    set sum_x 0
+    set sum_y 0
+    foreach entry $group {
+      set sum_x [expr {$sum_x + [lindex $entry 1]}]
+      set sum_y [expr {$sum_y + [lindex $entry 2]}]
+    }
+    set buffer [odb::dbInst_create $block $leaf_master clkbuf_far_$added]
+    set net [odb::dbNet_create $block clknet_far_$added]
+    $net setSigType CLOCK
+    [$buffer findITerm A] connect $upper_net
+    [$buffer findITerm Y] connect $net
+    foreach entry $group {
+      set iterm [lindex $entry 0]
+      $iterm disconnect
+      $iterm connect $net
+      incr moved
+    }
+    $buffer setLocation [expr {$sum_x / [llength $group]}] [expr {$sum_y / [llength $group]}]
+    $buffer setPlacementStatus PLACED
+    puts "cts_repair: [llength $group] flip-flops of [$leaf getName] on [$buffer getName]"
+    incr added
+  }
+}
+puts "cts_repair: $moved far flip-flops on $added buffers of their own"
+
+# ---------------------------------------------------------------------------
+# Scan chains along the tree
+# ---------------------------------------------------------------------------
+
+# Stitched again now that the tree is built, so that each scan hop joins
+# flip-flops of one leaf net wherever it can, and hold repair at SI pins
+# pays for little clock skew.
+source $::env(FLOW_DIR)/scan_chains.tcl
 
 # ---------------------------------------------------------------------------
 # Scan port buffers
@@ -129,6 +217,10 @@ foreach bterm [$block getBTerms] {
   # The port keeps a net of its own name, since a netlist joins the two by name.
   set name [string trim [regsub -all {\W+} [$bterm getName] _] _]
   $net rename ${name}_buffered
+  set taken [$block findNet [$bterm getName]]
+  if {$taken ne "NULL"} {
+    $taken rename ${name}_chain
+  }
   set port_net [odb::dbNet_create $block [$bterm getName]]
   set buffer [odb::dbInst_create $block $port_buffer ${name}_buffer]
   $bterm disconnect
