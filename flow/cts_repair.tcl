@@ -56,8 +56,8 @@ if {[llength $leaves] == 0} {
 # RAM clocks on the register tree
 # ---------------------------------------------------------------------------
 
-# Each RAM gets a buffer of its own beside its clock pin, fed from the tree
-# above the nearest ungated leaf buffer, so that it is clocked with the
+# Each RAM gets a buffer of its own beside its clock pin, fed from the input
+# of the nearest ungated leaf buffer, so that it is clocked with the
 # registers near it and loads no leaf net with a 25 fF macro pin. A leaf's
 # BUFx12 with that pin alone put two RAMs 2 to 3 ps after the latest
 # flip-flop, so the RAM buffer is the faster BUFx12f.
@@ -81,19 +81,10 @@ foreach entry $::ram_clock_pins {
     }
   }
 
-  # The gated banks' trees are a level deeper than the sparse ungated one,
-  # so the RAM buffer takes its clock from the net above the leaf's input.
-  set feed [[$nearest findITerm A] getNet]
-  foreach iterm [$feed getITerms] {
-    if {[$iterm isOutputSignal] && [string match BUF* [[[$iterm getInst] getMaster] getName]]} {
-      set feed [[[$iterm getInst] findITerm A] getNet]
-    }
-  }
-
   set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$count]
   set net [odb::dbNet_create $block clknet_ram_$count]
   $net setSigType CLOCK
-  [$buffer findITerm A] connect $feed
+  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
   [$buffer findITerm Y] connect $net
   foreach pin $pins {
     [$ram findITerm $pin] connect $net
@@ -262,6 +253,85 @@ foreach inst [$block getInsts] {
   incr removed
 }
 puts "cts_repair: $removed unloaded buffers removed"
+
+# ---------------------------------------------------------------------------
+# Ungated tree against the gated ones
+# ---------------------------------------------------------------------------
+
+# The tree builder delays the ungated register tree with a chain of buffers
+# at its root, to meet the gated trees, and overshoots them: the ungated
+# flip-flops, which drive most gate enables and the input stage's valid,
+# arrived 50 ps after the gated mean on the placed trial build. Buffers of
+# that chain are taken out while the ungated mean stays more than half a
+# buffer's delay after the gated mean.
+proc flop_arrivals {block} {
+  set ungated {}
+  set gated {}
+  foreach inst [$block getInsts] {
+    if {![string match SDFH* [[$inst getMaster] getName]]} {
+      continue
+    }
+    set net [[$inst findITerm CLK] getNet]
+    set source ""
+    for {set depth 0} {$depth < 64 && $net ne "NULL"} {incr depth} {
+      if {[llength [$net getBTerms]] > 0} {
+        set source [[lindex [$net getBTerms] 0] getName]
+        break
+      }
+      set driver "NULL"
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "NULL"} {
+        break
+      }
+      set master [[$driver getMaster] getName]
+      if {[string match ICG* $master]} {
+        set source gated
+        break
+      }
+      set net [[$driver findITerm A] getNet]
+    }
+    set arrival [get_property [get_pins [$inst getName]/CLK] arrival_max_rise]
+    if {$source eq "clk_core"} {
+      lappend ungated $arrival
+    } elseif {$source eq "gated"} {
+      lappend gated $arrival
+    }
+  }
+  return [list [expr {[tcl::mathop::+ {*}$ungated] / [llength $ungated]}] \
+               [expr {[tcl::mathop::+ {*}$gated] / [llength $gated]}]]
+}
+
+set_propagated_clock [all_clocks]
+set regs_root [$block findInst clkbuf_regs_0_clk_core]
+set trimmed 0
+while {$regs_root ne "NULL"} {
+  estimate_parasitics -placement
+  lassign [flop_arrivals $block] ungated_mean gated_mean
+  set input_net [[$regs_root findITerm A] getNet]
+  set delay_buffer "NULL"
+  foreach iterm [$input_net getITerms] {
+    if {[$iterm isOutputSignal] && [string match delaybuf_* [[$iterm getInst] getName]]} {
+      set delay_buffer [$iterm getInst]
+    }
+  }
+  puts [format "cts_repair: ungated flip-flops %.1f ps, gated %.1f ps (mean)" $ungated_mean $gated_mean]
+  if {$delay_buffer eq "NULL" || $ungated_mean - $gated_mean < 12.0} {
+    break
+  }
+  set upper_net [[$delay_buffer findITerm A] getNet]
+  [$regs_root findITerm A] disconnect
+  [$regs_root findITerm A] connect $upper_net
+  if {[llength [$input_net getITerms]] == 1} {
+    odb::dbInst_destroy $delay_buffer
+    odb::dbNet_destroy $input_net
+  }
+  incr trimmed
+}
+puts "cts_repair: $trimmed delay buffers taken out ahead of the ungated tree"
 
 # ---------------------------------------------------------------------------
 # Constraints against the built tree
