@@ -30,7 +30,7 @@ ORFS_BASE   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SYNTH  = $(ORFS_BASE) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 ORFS        = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts grt route finish signoff views own-checks
+.PHONY: all synth floorplan place cts grt route finish signoff views check-views own-checks
 .PHONY: picture place-report unit-cells outline check-floorplan clean
 all: finish
 
@@ -124,17 +124,28 @@ signoff: finish
 # ---------------------------------------------------------------------------
 
 HANDOFF     := $(VIEWS)/views
+VIEW_WORK   := $(VIEWS)/view_constraints
 VIEW_SCRIPT := DATABASE=$(VIEWS)/final.odb GDS=$(VIEWS)/final.gds VIEWS_DIR=$(HANDOFF) \
-               PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+               WORK_DIR=$(VIEW_WORK) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
                openroad -no_init -no_splash -threads 4 -exit scripts/write_views.tcl
 
-# Layout views, then the SPEF and Liberty of each corner in a session of its own
+# Layout views, then the SPEF and the func-mode Liberty of each corner and the
+# shift-mode Liberty at SS and FF, each model in a session of its own
 views: finish
-	rm -rf $(HANDOFF)
+	rm -rf $(HANDOFF) $(VIEW_WORK)
 	$(VIEW_SCRIPT)
 	CORNER=SS $(VIEW_SCRIPT)
 	CORNER=TT $(VIEW_SCRIPT)
 	CORNER=FF $(VIEW_SCRIPT)
+	CORNER=SS MODE=shift $(VIEW_SCRIPT)
+	CORNER=FF MODE=shift $(VIEW_SCRIPT)
+
+# The views read back in fresh sessions, and the models against the netlist.
+# The GDS is read by klayout.db, which PYTHON_EXE must hold.
+PYTHON_EXE  ?= python3
+
+check-views:
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/check_views.py $(HANDOFF) $(BUILD)/view_check
 
 # ---------------------------------------------------------------------------
 # Reports

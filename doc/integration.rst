@@ -16,31 +16,76 @@ combiner abuts, the output pins at the middle of the east edge, and the
 register port, clocks, resets and scan pins on the north edge. The ports and
 registers are specified in the Glarus-CFR Interface.
 
+The pins of each port are placed as given in the following table. The
+supply pins are straps over the core rather than edge pins (section 3).
+
+==========================================  =====  =====
+Ports                                       Edge   Layer
+==========================================  =====  =====
+s_axis_tdata, s_axis_tvalid                 west   M4
+m_axis_tdata, m_axis_tvalid                 east   M4
+cfg_req, cfg_write, cfg_addr, cfg_wdata     north  M5
+cfg_ack, cfg_rdata                          north  M5
+clk_core, clk_cfg, rst_core_n, rst_cfg_n    north  M5
+test_mode, scan_en, scan_in, scan_out       north  M5
+VDD, VSS                                    core   M7
+==========================================  =====  =====
+
+The block contains seven fakeram7_256x32 and one fakeregfile_64x64 macros.
 The hand-off views are built by ``make views`` from the routed database. They
 are listed in the following table.
 
-==========================  ================================================
-View                        Content
-==========================  ================================================
-``glarus_cfr.gds``          layout, merged with the kit's cells
-``glarus_cfr.lef``          abstract, supply pins on M7, M1 to M7 obstructed
-``glarus_cfr.v``            netlist without physical-only cells
-``glarus_cfr.sdc``          func-mode constraints
-``glarus_cfr_max.spef``     parasitics for SS
-``glarus_cfr_nom.spef``     parasitics for TT
-``glarus_cfr_min.spef``     parasitics for FF
-``glarus_cfr_ss.lib``       timing model at SS, 0.63 V, 100 C
-``glarus_cfr_tt.lib``       timing model at TT
-``glarus_cfr_ff.lib``       timing model at FF
-==========================  ================================================
+============================  ================================================
+View                          Content
+============================  ================================================
+``glarus_cfr.gds``            layout, merged with the kit's cells
+``glarus_cfr.lef``            abstract, supply pins on M7, M1 to M7 obstructed
+``glarus_cfr.v``              netlist without physical-only cells
+``glarus_cfr.sdc``            func-mode constraints
+``glarus_cfr_shift.sdc``      shift-mode constraints with the scan port budgets
+``glarus_cfr_max.spef``       parasitics for SS
+``glarus_cfr_nom.spef``       parasitics for TT
+``glarus_cfr_min.spef``       parasitics for FF
+``glarus_cfr_ss.lib``         func-mode timing model at SS, 0.63 V, 100 C
+``glarus_cfr_tt.lib``         func-mode timing model at TT
+``glarus_cfr_ff.lib``         func-mode timing model at FF
+``glarus_cfr_shift_ss.lib``   shift-mode timing model at SS
+``glarus_cfr_shift_ff.lib``   shift-mode timing model at FF
+============================  ================================================
 
-Each timing model is written in a session of its own with one corner
-loaded, from the func-mode SDC without its driving cell, because
-write_timing_model would count the driver into every arc. The kit has one set
-of extraction rules, so the three SPEF files are equal. The models carry no
-on-chip variation, since write_timing_model leaves the timing derates out, so
-the SoC must apply its own derate to the block's arcs. The RAMs have typical
-views only, so every figure of a RAM path in the models is an estimate.
+Each timing model is written by write_timing_model in a session of its own
+with one corner loaded, because with several corners loaded the fast model
+gets the slow corner's clock arrivals. A model is written from a copy of its
+mode's SDC without set_driving_cell and set_load, which ``make views`` keeps
+in the build folder (``view_constraints``). write_timing_model would count the
+clock port's driver into every arc, and it adds the 10 fF budget load to every
+load of the clock-to-output tables (27 ps at SS). The cell of every model is
+``glarus_cfr``, so a shift model takes the place of the func model of its
+corner in a test-mode analysis. The kit has one set of extraction rules, so
+the three SPEF files are equal, and the shift models use the SPEF of their
+corner.
+
+In the shift-mode copy ``scan_en`` is also left free. OpenSTA passes no rising
+edge through a clock gate whose test enable is held at 1, so the chains that
+begin or end behind a gate have no timing at their ports (scan_in[2] to [5]
+and [7], and scan_out[2] to [5], [7] and [8], on the build of commit 4fe9951).
+The shift paths are the same with ``scan_en`` free, and the shift models also
+hold setup and hold arcs for ``scan_en`` itself. An SoC that times the block's
+netlist in OpenSTA with ``glarus_cfr_shift.sdc`` meets the same loss at those
+chain ends and must leave ``scan_en`` free there too.
+
+The models leave out the following, and the SoC must allow for each.
+
+* On-chip variation. write_timing_model leaves the timing derates out, so
+  the SoC must apply its own derate to the block's arcs. The block's sign-off
+  derates cells and nets by 5% and the RAM cells by 10%.
+* The early clock-to-output. Each output has one clock-to-output arc, the
+  late one. The early clock-to-output of the routed netlist is shorter by up
+  to 14 ps at SS and 7 ps at FF at the compared data outputs, and by up to
+  21 ps at SS and 12 ps at FF at the scan outputs (section 6). Hold at an input that a
+  block output drives must be checked with that much less delay.
+* Corner figures of the RAMs. The RAM views are typical only, so every
+  figure that rests on a RAM path is an estimate at every corner.
 
 2. Clocks and timing
 ====================
@@ -53,9 +98,28 @@ block's internal hold 4 to 6 ps worse than the block alone. The RAM clock
 pins are sinks of the block's own ``clk_core`` tree and need nothing from the
 SoC.
 
-The scan ports are timed in shift mode only, by the block's own sign-off. In
-func mode ``scan_en`` and ``test_mode`` must be held at 0, and the timing
-models, which are written in func mode, have no arcs for the scan inputs.
+The insertion delay from each clock pin to the block's sinks is given in ps
+in the following table, for the build of commit 4fe9951. It was measured on
+the routed database with its extracted parasitics and without derates, in one
+session for each corner (``make clock-tree``).
+
+======  ========  ==========  ========  ========  ========
+Corner  Clock     Sinks            Min      Mean       Max
+======  ========  ==========  ========  ========  ========
+SS      clk_core  flip-flops     241.5     258.6     273.4
+SS      clk_core  RAMs           252.3     260.4     271.2
+SS      clk_cfg   flip-flops     136.4     138.1     139.7
+TT      clk_core  flip-flops     179.4     191.8     204.2
+TT      clk_core  RAMs           187.4     193.7     202.7
+TT      clk_cfg   flip-flops     100.3     101.8     103.6
+FF      clk_core  flip-flops     142.5     153.8     165.7
+FF      clk_core  RAMs           150.2     155.7     164.0
+FF      clk_cfg   flip-flops      78.6      81.1      83.5
+======  ========  ==========  ========  ========  ========
+
+In func mode ``scan_en`` and ``test_mode`` must be held at 0. The func
+models have no arcs for the scan ports, which are timed in shift mode
+(section 5).
 
 3. Power
 ========
@@ -81,3 +145,133 @@ VSS    4.160 + 10.8 k, k = 0 to 18      21.6 + 21.6 j, j = 0 to 3    1.6 um
 
 The block's own drop is held within the specification's 3% per rail at
 those feed points. The drop of the SoC's grid down to M8 adds to it.
+
+4. Reset sequence
+=================
+
+Each clock domain has its own asynchronous, active-low reset pin,
+``rst_core_n`` for ``clk_core`` and ``rst_cfg_n`` for ``clk_cfg``. The edges
+at which a domain enters and leaves reset are given in section 6.2 of the
+Glarus-CFR Specification. At power-up the SoC must bring the block up in the
+following order.
+
+1. Start ``clk_core`` and ``clk_cfg`` with both reset pins low and with
+   ``test_mode`` and ``scan_en`` at 0.
+2. Hold each reset pin low until at least the third rising edge of its
+   clock. The ports of a domain are undefined until that edge and hold their
+   reset values from it on.
+3. Release ``rst_cfg_n`` and ``rst_core_n``, in either order. The domains
+   leave reset independently.
+4. Read BRIDGE_STATUS until CORE_IN_RESET is 0. Every other register access
+   is held until then. The reset state has CTRL.MUTE at 1, CFR off and DPD
+   bypassed.
+5. Load the tables and THRESHOLD while muted, then write CTRL.
+
+``m_axis_tvalid`` stays low from the reset until the first sample processed
+after it leaves the output register. A clk_core reset during operation
+returns CTRL and THRESHOLD to their reset values, while the tables keep their
+contents, so software must wait for CORE_IN_RESET to clear and write
+THRESHOLD and CTRL again (the Glarus-CFR Interface, section 6). In test mode
+a reset pin must stay low for at least three edges of its clock.
+
+5. Scan chains and shift timing
+===============================
+
+In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
+10 ns. Each of the 16 chains runs from ``scan_in[k]`` to ``scan_out[k]`` in
+one clock domain. The chains of the build of commit 4fe9951, traced on its
+routed database, are given in the following table. An inverting chain
+delivers the complement of the bit shifted in.
+
+===================================  ========  ==========  =============
+Chains                               Clock     Flip-flops  Polarity
+===================================  ========  ==========  =============
+0, 1, 3, 5, 6, 8, 10, 11, 13         clk_core  332         non-inverting
+2, 4, 7, 9, 12, 14                   clk_core  333         inverting
+15                                   clk_cfg   140         non-inverting
+===================================  ========  ==========  =============
+
+The SoC chains the instances by connecting ``scan_out[k]`` of one instance to
+``scan_in[k]`` of the next, so that every SoC chain stays in one clock domain.
+It times these connections with the shift-mode models. Their arcs count from
+the block's clock pins and so include the block's own clock insertion. The
+arcs of the build of commit 4fe9951 are given in ps in the following table,
+for ideal clock pins, scan inputs without a driver and 10 fF on the scan
+outputs. The early clock-to-output is that of the routed netlist, because the
+models keep only the late one (section 1).
+
+======  ======  ===============  ===============  ===============  ===============
+Corner  Chains  Setup at         Hold at          Clock-to-output  Clock-to-output
+                scan_in          scan_in          late, model      early, netlist
+======  ======  ===============  ===============  ===============  ===============
+SS      0-14    -113.5 to -79.3  116.3 to 161.6   357.2 to 444.6   340.0 to 429.5
+SS      15      -24.5            56.6             257.5            248.3
+FF      0-14    -78.9 to -54.7   83.6 to 101.4    207.3 to 272.7   199.1 to 259.7
+FF      15      -21.3            40.4             142.3            138.4
+======  ======  ===============  ===============  ===============  ===============
+
+The hold slack at ``scan_in[k]`` of the next instance is the early
+clock-to-output of ``scan_out[k]``, plus the SoC's wire delay, minus the hold
+arc of ``scan_in[k]``, minus the time by which the clock reaches the next
+instance's pin after the driving instance's pin. With equal clock arrivals and
+no wire, the slack at FF is at least 110 ps on the clk_core chains (chain 5)
+and 98 ps on the clk_cfg chain. Setup is no concern at the 10 ns shift clock.
+
+For timing the block's netlist, ``glarus_cfr_shift.sdc`` gives every scan
+port 5000 ps of input or output delay and a minimum of 0 ps, counted from the
+mean clock arrival of the block's own registers.
+
+6. View check
+=============
+
+``make check-views`` reads the views back, each in a fresh session, and
+fails on any of the checks given in the following table, or when it cannot
+run one of them.
+
+=============================  =================================================
+View                           Check
+=============================  =================================================
+``glarus_cfr.lef``             size equal to the die, every port of the netlist
+                               a pin on its edge and layer (section 1), VDD and
+                               VSS on M7 clear of the M7 obstruction, and an
+                               obstruction on every layer from M1 to M7
+``glarus_cfr.gds``             top cell ``glarus_cfr`` alone, bounding box
+                               equal to the die, and as many fakeram7_256x32
+                               and fakeregfile_64x64 instances as the netlist
+every Liberty model            loads in OpenSTA as the cell ``glarus_cfr`` with
+                               the pins of the netlist, times every data port
+                               (func) or scan port (shift) with its SDC, and
+                               matches the routed netlist and SPEF of its corner
+=============================  =================================================
+
+The model and the netlist are compared with the same clocks, case analysis
+and 10 fF output loads, ideal clock pins, zero port delays and no derates. In
+func mode 13 data ports are compared, in shift mode all 32 scan ports. The
+model arc minus the netlist's timing must lie within the limits given in the
+following table. The early clock-to-output has a wider limit because the
+models keep only the late arc (section 1).
+
+==============================  ================
+Arc                             Limit (ps)
+==============================  ================
+Setup and hold at an input      -5 to +5
+Late clock-to-output            -5 to +5
+Early clock-to-output           -5 to +30
+==============================  ================
+
+The results of the views of the build of commit 4fe9951 are given in ps in
+the following table. The check passed on them, and it failed on a copy of
+the views with one west pin moved 2 um off the edge and one scan_in hold arc
+of ``glarus_cfr_shift_ff.lib`` raised by 10%. The check does not judge the
+SDC files, the SPEF against the layout, or the GDS below its top cell.
+
+===========================  ======  ============  ================  ================
+Model                        Ports   Setup, hold   Late clock-to-    Early clock-to-
+                                                   output            output
+===========================  ======  ============  ================  ================
+``glarus_cfr_ss.lib``        13      0.00          -1.27 to -0.49    +7.58 to +13.64
+``glarus_cfr_tt.lib``        13      0.00          -1.21 to -0.45    +4.71 to +9.13
+``glarus_cfr_ff.lib``        13      0.00 to 0.01  -1.19 to -0.47    +3.08 to +6.62
+``glarus_cfr_shift_ss.lib``  32      0.00          -0.65 to -0.49    +6.61 to +21.24
+``glarus_cfr_shift_ff.lib``  32      0.00          -0.62 to -0.51    +2.97 to +12.16
+===========================  ======  ============  ================  ================

@@ -674,9 +674,12 @@ RAM straps give every M4 rail a via within 0.4 um of any point.
 
 Every flip-flop except the asynchronous-reset flip-flops of the reset
 synchronizers is a scan flip-flop (SDFH, which has only an inverting output,
-so the chains invert). There are 16 chains, stitched by location after
-global placement: 15 on clk_core of 332 to 333 flip-flops, and one on
-clk_cfg of 140 (scan_in[15] and scan_out[15]).
+so the chains invert). There are 16 chains: 15 on clk_core of 333 to 334
+flip-flops, and one on clk_cfg of 140 (scan_in[15] and scan_out[15]). They
+are stitched by location after global placement and stitched again once the
+clock tree is built, each chain then taking an equal run of the tree's
+depth-first order, so that most scan hops join two flip-flops of one leaf
+net and need no hold buffer.
 No chain ends on a synchronizer's first stage. The clock gates are ICG cells
 behind a wrapper whose test enable is scan_en, so every gate is open during
 shift. They gate the register banks of every data-path unit (input stage,

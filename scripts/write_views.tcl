@@ -3,15 +3,20 @@
 # ---------------------------------------------------------------------------
 #
 # Usage: openroad -exit -no_init -threads 4 scripts/write_views.tcl, with
-# DATABASE, GDS, VIEWS_DIR, PROJECT_ROOT and FLOW_HOME in the environment.
-# Without CORNER it writes the GDS, LEF, netlist and SDC, and with CORNER set
-# to SS, TT or FF the SPEF and Liberty of that corner.
+# DATABASE, GDS, VIEWS_DIR, WORK_DIR, PROJECT_ROOT and FLOW_HOME in the
+# environment. Without CORNER it writes the GDS, LEF, netlist and SDC, and
+# with CORNER set to SS, TT or FF the SPEF and Liberty of that corner. MODE
+# shift writes the shift-mode Liberty from the corner's SPEF.
 
 set views $::env(VIEWS_DIR)
+set work $::env(WORK_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
-set func_sdc $::env(PROJECT_ROOT)/constraints/glarus_cfr_func.sdc
-file mkdir $views
+set mode_sdc [dict create \
+  func  $::env(PROJECT_ROOT)/constraints/glarus_cfr_func.sdc \
+  shift $::env(PROJECT_ROOT)/constraints/glarus_cfr_shift.sdc]
+file mkdir $views $work
 
 proc begin_view {path} {
   file delete -force $path
@@ -147,11 +152,14 @@ if {$corner eq ""} {
   write_verilog -remove_cells $physical $netlist
   end_view $netlist $start
 
-  # Functional constraints as signed off
-  set sdc $views/glarus_cfr.sdc
-  set start [begin_view $sdc]
-  file copy $func_sdc $sdc
-  end_view $sdc $start
+  # Constraints of both modes as signed off
+  foreach {name source} [list glarus_cfr.sdc [dict get $mode_sdc func] \
+                              glarus_cfr_shift.sdc [dict get $mode_sdc shift]] {
+    set sdc $views/$name
+    set start [begin_view $sdc]
+    file copy $source $sdc
+    end_view $sdc $start
+  }
   exit
 }
 
@@ -163,6 +171,9 @@ if {$corner eq ""} {
 # model gets the slow corner's clock arrivals.
 if {$corner ni {SS TT FF}} {
   error "write_views: CORNER is $corner, not SS, TT or FF"
+}
+if {![dict exists $mode_sdc $mode]} {
+  error "write_views: MODE is $mode, not func or shift"
 }
 
 suppress_message STA 1212
@@ -182,37 +193,68 @@ set block [ord::get_db_block]
 
 # SPEF
 # The kit has one set of extraction rules, so the maximum, nominal and
-# minimum RC corners are the same extraction.
-source $platform_dir/setRC.tcl
+# minimum RC corners are the same extraction. The shift model reads the
+# SPEF that the func session of its corner wrote.
 set spef $views/glarus_cfr_[dict get {SS max TT nom FF min} $corner].spef
-set start [begin_view $spef]
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
-write_spef $spef
-end_view $spef $start
+if {$mode eq "func"} {
+  source $platform_dir/setRC.tcl
+  set start [begin_view $spef]
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $platform_dir/rcx_patterns.rules
+  write_spef $spef
+  end_view $spef $start
+} elseif {![file isfile $spef]} {
+  error "write_views: [file tail $spef] is missing, write the func views of $corner first"
+}
 
 # Liberty
 set suffix [string tolower $corner]
-set liberty $views/glarus_cfr_$suffix.lib
+if {$mode eq "func"} {
+  set library glarus_cfr_$suffix
+} else {
+  set library glarus_cfr_${mode}_$suffix
+}
+set liberty $views/$library.lib
 set start [begin_view $liberty]
 read_spef $spef
 report_parasitic_annotation
 
 # write_timing_model counts the driving cell of each input, the clock ports'
-# too, into every arc. The functional constraints are read without it.
-set file [open $func_sdc]
+# too, into every arc, and adds the load on each output to every load of its
+# clock-to-output table. The model is written from a copy of the mode's
+# constraints without either, kept in the build folder.
+set file [open [dict get $mode_sdc $mode]]
 set constraints [read $file]
 close $file
-regsub -all -line {^set_driving_cell .*$} $constraints {} constraints
-set channel [file tempfile model_sdc glarus_cfr_model.sdc]
-puts $channel $constraints
-close $channel
+set removed 0
+foreach command {set_driving_cell set_load} {
+  incr removed [regsub -all -line "^$command .*\$" $constraints {} constraints]
+  if {[string first $command $constraints] >= 0} {
+    error "write_views: the $mode constraints keep a $command that the copy cannot drop"
+  }
+}
+
+# OpenSTA passes no rising edge through a clock gate whose test enable is
+# held at 1, so the chains that begin or end behind a gate would get no arcs
+# in the shift model. scan_en is left free there instead. The shift paths
+# are the same, and scan_en gets arcs of its own.
+if {$mode eq "shift"} {
+  set case {^set_case_analysis 1 \[get_ports scan_en\]$}
+  if {[regsub -all -line $case $constraints {} constraints] != 1} {
+    error "write_views: the shift constraints hold no single case analysis on scan_en"
+  }
+}
+
+set model_sdc $work/glarus_cfr_${mode}_model.sdc
+set file [open $model_sdc w]
+puts -nonewline $file $constraints
+close $file
+puts "write_views: $mode model constraints in $model_sdc, without $removed port drive and load lines"
 set ::clock_tree_built 1
 read_sdc $model_sdc
-file delete $model_sdc
 set_propagated_clock [all_clocks]
 
-write_timing_model -library_name glarus_cfr_$suffix $liberty
+write_timing_model -library_name $library $liberty
 
 # The model lists the supply terminals as signal inputs. They are taken out,
 # so that its pins are those of the RTL, as in the RAM views.
