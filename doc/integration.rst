@@ -143,8 +143,19 @@ VDD    4.864 + 10.8 k, k = 0 to 18      10.8 + 21.6 j, j = 0 to 4    1.6 um
 VSS    4.160 + 10.8 k, k = 0 to 18      21.6 + 21.6 j, j = 0 to 3    1.6 um
 =====  ===============================  ===========================  ========
 
-The block's own drop is held within the specification's 3% per rail at
-those feed points. The drop of the SoC's grid down to M8 adds to it.
+The specification's static drop limit of 3% per rail (21 mV at 0.7 V) is
+shared between the block and the SoC, because their drops add. The shares
+are given in the following table.
+
+==============================================  ==========  ========
+Part of the supply path                         Share       At 0.7 V
+==============================================  ==========  ========
+SoC grid, bumps down to the M8 crossings        0.75%       5.25 mV
+Block, M7 pins down to the cells                2.25%       15.75 mV
+==============================================  ==========  ========
+
+The block's share is checked at sign-off with ideal sources at the crossings
+above, and the SoC must hold the drop at every crossing within its share.
 
 4. Reset sequence
 =================
