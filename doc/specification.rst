@@ -658,7 +658,9 @@ M6       horizontal  0.288       5.40
 M7       vertical    0.544       10.80       block pins
 =======  ==========  ==========  ==========  ===============================
 
-The static drop limit is 3% per rail, 21 mV at 0.7 V. The RAMs add 2.0 mW each
+The static drop limit is 3% per rail, 21 mV at 0.7 V, shared with the SoC's
+grid above M8, so the block is held to 2.25% (15.75 mV) and leaves 0.75% to
+the SoC (section 3 of the Glarus-CFR Integration Notes). The RAMs add 2.0 mW each
 and the delay RAM 2.5 mW, 16.5 mW in all, and the logic was estimated at 25 to
 40 mW at TT, so 60 to 80 mA flows on each rail. The drop is taken from the
 sign-off run's power and IR checks, fed only where the SoC's M8 straps cross
@@ -682,7 +684,9 @@ depth-first order, so that most scan hops join two flip-flops of one leaf
 net and need no hold buffer.
 No chain ends on a synchronizer's first stage. The clock gates are ICG cells
 behind a wrapper whose test enable is scan_en, so every gate is open during
-shift. They gate the register banks of every data-path unit (input stage,
+shift. The RTL's wrapper names ICGx1, and the flow swaps every gate for
+ICGx3 (LVT) before the clock tree is built, because a gate that drives its
+flip-flops without a tree of its own put them 20 to 40 ps after the rest. They gate the register banks of every data-path unit (input stage,
 detector, coefficient unit, selector and dispatch, pulse generators, delay
 line, canceller, predistorter and output stage) and of the register port
 (section 6.4), and no gate drives a RAM clock.
