@@ -52,27 +52,37 @@ set path [lindex $paths 0]
 # Report
 # ---------------------------------------------------------------------------
 
-report_checks -from $starts -to $ends -path_delay max -format full_clock_expanded \
-  -fields {slew cap input_pins} -digits 1
+# The path's own figures are read before report_checks, which rebuilds the
+# paths and leaves the object stale.
+set slack [get_property $path slack]
+set startpoint [get_full_name [get_property $path startpoint]]
+set endpoint [get_full_name [get_property $path endpoint]]
 
-puts "selector_loop: point                                                      cell                  Vt    arrival (ps)"
-foreach point [get_property $path points] {
-  set pin [get_property $point pin]
-  set cell [get_cells -of_objects $pin]
-  set master [get_property $cell ref_name]
-  set flavour "-"
-  if {[regexp {_ASAP7_75t_(L|R|SL)$} $master -> tag]} {
+set report_file [file join [expr {[info exists ::env(WORK_DIR)] ? $::env(WORK_DIR) : "/tmp"}] selector_loop.rpt]
+report_checks -from $starts -to $ends -path_delay max -format full_clock_expanded \
+  -fields {slew cap input_pins} -digits 1 > $report_file
+set file [open $report_file]
+set report [read $file]
+close $file
+
+# Each cell of the path with its threshold flavour
+set cells 0
+foreach line [split $report "\n"] {
+  set flavour ""
+  if {[regexp {\((\w+_ASAP7_75t_(L|R|SL))\)} $line -> master tag]} {
     set flavour [dict get {L LVT R RVT SL SLVT} $tag]
+    incr cells
   }
-  puts [format "selector_loop: %-58s %-21s %-5s %8.1f" [get_full_name $pin] $master $flavour \
-    [expr {[get_property $point arrival] * 1e12}]]
+  puts [format "selector_loop: %-88s %s" $line $flavour]
+}
+if {$cells == 0 || ![regexp {([-\d.]+)\s+data arrival time} $report -> arrival]
+    || ![regexp {([-\d.]+)\s+data required time} $report -> required]} {
+  puts "SELECTOR LOOP FAIL (no cell, arrival or required time read from the path report)"
+  exit 1
 }
 
-set slack [expr {[get_property $path slack] * 1e12}]
-set required [expr {[get_property $path required] * 1e12}]
-set arrival [expr {[get_property $path arrival] * 1e12}]
-puts [format "selector_loop: startpoint %s" [get_full_name [get_property $path startpoint]]]
-puts [format "selector_loop: endpoint   %s" [get_full_name [get_property $path endpoint]]]
+puts "selector_loop: startpoint $startpoint"
+puts "selector_loop: endpoint   $endpoint"
 puts [format "selector_loop: arrival %.1f ps, required %.1f ps, slack %.1f ps" $arrival $required $slack]
 if {$slack < 0} {
   puts "SELECTOR LOOP FAIL (slack [format %.1f $slack] ps)"
