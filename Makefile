@@ -31,7 +31,7 @@ ORFS_SYNTH  = $(ORFS_BASE) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 ORFS        = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
 .PHONY: all synth floorplan place cts grt route finish signoff views check-views own-checks
-.PHONY: picture place-report unit-cells outline check-floorplan clean
+.PHONY: picture place-report unit-cells outline check-floorplan power-windows clean
 all: finish
 
 # ---------------------------------------------------------------------------
@@ -129,23 +129,28 @@ VIEW_SCRIPT := DATABASE=$(VIEWS)/final.odb GDS=$(VIEWS)/final.gds VIEWS_DIR=$(HA
                WORK_DIR=$(VIEW_WORK) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
                openroad -no_init -no_splash -threads 4 -exit scripts/write_views.tcl
 
-# Layout views, then the SPEF and the func-mode Liberty of each corner and the
-# shift-mode Liberty at SS and FF, each model in a session of its own
+# Layout views, then the SPEF and the func-mode Liberty of each corner, the SDC
+# of each mode with its budgets resolved on the SS SPEF, and the shift-mode
+# Liberty at SS and FF, each in a session of its own
 views: finish
 	rm -rf $(HANDOFF) $(VIEW_WORK)
 	$(VIEW_SCRIPT)
 	CORNER=SS $(VIEW_SCRIPT)
+	CORNER=SS VIEW=sdc MODE=func $(VIEW_SCRIPT)
+	CORNER=SS VIEW=sdc MODE=shift $(VIEW_SCRIPT)
 	CORNER=TT $(VIEW_SCRIPT)
 	CORNER=FF $(VIEW_SCRIPT)
 	CORNER=SS MODE=shift $(VIEW_SCRIPT)
 	CORNER=FF MODE=shift $(VIEW_SCRIPT)
 
-# The views read back in fresh sessions, and the models against the netlist.
-# The GDS is read by klayout.db, which PYTHON_EXE must hold.
+# The views read back in fresh sessions, the models against the netlist and
+# the SDC files against the project's. The GDS is read by klayout.db, which
+# PYTHON_EXE must hold. VIEW_STEPS can name some of lef, gds, sdc and models.
 PYTHON_EXE  ?= python3
+VIEW_STEPS  ?=
 
 check-views:
-	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/check_views.py $(HANDOFF) $(BUILD)/view_check
+	FLOW_HOME=$(FLOW_HOME) $(PYTHON_EXE) scripts/check_views.py $(HANDOFF) $(BUILD)/view_check $(VIEW_STEPS)
 
 # ---------------------------------------------------------------------------
 # Reports
@@ -175,6 +180,58 @@ place-report:
 	mkdir -p $(BUILD)/reports
 	QT_QPA_PLATFORM=offscreen $(ORFS) run RUN_SCRIPT=$(CURDIR)/scripts/report_placed.tcl \
 	  RUN_LOG_NAME_STEM=report_placed REPORT_DIR=$(abspath $(BUILD))/reports OR_ARGS=-gui
+
+# Power at TT over the workload's traffic and idle windows, which the
+# testbench prints as figures. The testbench runs twice on the final netlist,
+# first for the figures and then with the dump. The dump starts 200 ns before
+# the traffic because the window cut needs the values held at its start.
+POWER_DIR   := $(BUILD)/power
+POWER_SPEF  := $(or $(wildcard $(RESULTS)/6_final.spef),$(POWER_DIR)/final.spef)
+POWER_BENCH := $(POWER_DIR)/obj/bench +test=workload +period_ns=0.889
+POWER_ROAD  := openroad -no_init -no_splash -threads 4 -exit
+
+power-windows:
+	rm -rf $(POWER_DIR)
+	mkdir -p $(POWER_DIR)
+
+# Netlist, cell models and testbench
+	DATABASE=$(VIEWS)/final.odb NETLIST=$(POWER_DIR)/final.v $(POWER_ROAD) scripts/write_netlist.tcl
+	FLOW_HOME=$(FLOW_HOME) python3 scripts/cell_models.py $(POWER_DIR)/cells.v
+	verilator --binary --timing --trace -j 4 --timescale 1ns/1ps -Wno-fatal -Wno-lint -Wno-style \
+	  --top-module power_dump --Mdir $(POWER_DIR)/obj -o bench tb/glarus_cfr_tb.sv tb/power_dump.sv \
+	  $(POWER_DIR)/final.v models/*.v $(POWER_DIR)/cells.v > $(POWER_DIR)/verilator.log \
+	  || { tail -20 $(POWER_DIR)/verilator.log; exit 1; }
+
+# Parasitics
+	if [ ! -f $(POWER_SPEF) ]; then \
+	  printf '%s\n' "read_db $(VIEWS)/final.odb" "define_process_corner -ext_model_index 0 X" \
+	    "extract_parasitics -ext_model_file $(FLOW_HOME)/platforms/asap7/rcx_patterns.rules" \
+	    "write_spef $(POWER_SPEF)" > $(POWER_DIR)/extract.tcl; \
+	  $(POWER_ROAD) $(POWER_DIR)/extract.tcl; \
+	fi
+
+# Windows from the figures, then the dumped run
+	$(POWER_BENCH) > $(POWER_DIR)/figures.log
+	grep -qx 'BENCH PASS' $(POWER_DIR)/figures.log || { tail -5 $(POWER_DIR)/figures.log; exit 1; }
+	@windows=""; \
+	for name in traffic_start_ns traffic_end_ns idle_start_ns idle_end_ns; do \
+	  value=$$(awk -v name=$$name '$$1 == "FIGURE" && $$2 == name { print $$3 }' $(POWER_DIR)/figures.log); \
+	  if [ -z "$$value" ]; then echo "power-windows: FIGURE $$name missing"; exit 1; fi; \
+	  windows="$$windows $$value"; \
+	done; \
+	set -- $$windows; \
+	echo "traffic $$1 $$2 idle $$3 $$4" > $(POWER_DIR)/windows.txt; \
+	echo "$(POWER_BENCH) +dump_from_ns=$$(( $$1 - 200 )) +dump_file=$(POWER_DIR)/workload.vcd"; \
+	$(POWER_BENCH) +dump_from_ns=$$(( $$1 - 200 )) +dump_file=$(POWER_DIR)/workload.vcd > $(POWER_DIR)/workload.log
+	grep -qx 'BENCH PASS' $(POWER_DIR)/workload.log || { tail -5 $(POWER_DIR)/workload.log; exit 1; }
+	diff <(grep '^FIGURE' $(POWER_DIR)/figures.log) <(grep '^FIGURE' $(POWER_DIR)/workload.log)
+
+# Power
+	DATABASE=$(VIEWS)/final.odb SPEF=$(POWER_SPEF) VCD=$(POWER_DIR)/workload.vcd SCOPE=power_dump/bench/dut \
+	  WORK_DIR=$(abspath $(POWER_DIR))/windows PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
+	  WINDOWS="$$(cat $(POWER_DIR)/windows.txt)" $(POWER_ROAD) scripts/power_window.tcl > $(POWER_DIR)/power.log \
+	  || { tail -20 $(POWER_DIR)/power.log; exit 1; }
+	sed -n '/^Power at TT/,$$p' $(POWER_DIR)/power.log
 
 check-floorplan:
 	openroad -python -exit scripts/check_floorplan.py $(RESULTS)/3_place.odb flow/config.mk

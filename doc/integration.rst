@@ -117,6 +117,28 @@ FF      clk_core  RAMs           150.2     155.7     164.0
 FF      clk_cfg   flip-flops      78.6      81.1      83.5
 ======  ========  ==========  ========  ========  ========
 
+The block's own SDC counts each port budget from the clock arrival at the
+register nearest the mean arrival of its clock, which sign-off takes at every
+corner. The hand-off SDC files source nothing and name the clock alone, with
+that arrival at SS added to each input delay and taken off each output
+delay. The late arrival is used for -max and the early one for -min, with the
+sign-off derates, so the delays at SS equal those of sign-off. At TT and FF
+the clock arrives earlier, and the hand-off files are then stricter than
+sign-off by the difference. The clocks must be propagated, as in sign-off.
+``make views`` resolves the budgets in one session for each mode on the
+routed database and its SS SPEF. The arrivals and budgets of the earlier
+build on which the SDC check of section 6 was run are given in ps in the
+following table.
+
+=====  ========  ======  ======  ======  ================  ================
+Mode   Clock     Mean    Late    Early   Input -max        Output -max
+=====  ========  ======  ======  ======  ================  ================
+func   clk_core  253.43  271.12  235.73  400 to 671.12     355 to 83.88
+func   clk_cfg   134.89  144.57  125.17  2000 to 2144.57   2000 to 1855.43
+shift  clk_core  252.12  269.64  234.59  5000 to 5269.64   5000 to 4730.36
+shift  clk_cfg   134.78  144.46  125.09  5000 to 5144.46   5000 to 4855.54
+=====  ========  ======  ======  ======  ================  ================
+
 In func mode ``scan_en`` and ``test_mode`` must be held at 0. The func
 models have no arcs for the scan ports, which are timed in shift mode
 (section 5).
@@ -228,9 +250,10 @@ instance's pin after the driving instance's pin. With equal clock arrivals and
 no wire, the slack at FF is at least 110 ps on the clk_core chains (chain 5)
 and 98 ps on the clk_cfg chain. Setup is no concern at the 10 ns shift clock.
 
-For timing the block's netlist, ``glarus_cfr_shift.sdc`` gives every scan
-port 5000 ps of input or output delay and a minimum of 0 ps, counted from the
-mean clock arrival of the block's own registers.
+For timing the block's netlist, the project's shift constraints give every
+scan port 5000 ps of input or output delay and a minimum of 0 ps, counted from
+the mean clock arrival of the block's own registers. ``glarus_cfr_shift.sdc``
+holds these budgets resolved at SS, as described in section 2.
 
 6. View check
 =============
@@ -249,6 +272,10 @@ View                           Check
 ``glarus_cfr.gds``             top cell ``glarus_cfr`` alone, bounding box
                                equal to the die, and as many fakeram7_256x32
                                and fakeregfile_64x64 instances as the netlist
+``glarus_cfr.sdc`` and        no source command and no call of the sign-off
+``glarus_cfr_shift.sdc``       helper, and loaded on the netlist and SS SPEF,
+                               input arrivals and output required times at
+                               sample ports within 0.5 ps of the project SDC's
 every Liberty model            loads in OpenSTA as the cell ``glarus_cfr`` with
                                the pins of the netlist, times every data port
                                (func) or scan port (shift) with its SDC, and
@@ -274,7 +301,14 @@ The results of the views of the build of commit 4fe9951 are given in ps in
 the following table. The check passed on them, and it failed on a copy of
 the views with one west pin moved 2 um off the edge and one scan_in hold arc
 of ``glarus_cfr_shift_ff.lib`` raised by 10%. The check does not judge the
-SDC files, the SPEF against the layout, or the GDS below its top cell.
+SPEF against the layout or the GDS below its top cell.
+
+The SDC check was run alone on the views of an earlier build, where the
+delays of 16 func and 12 shift port bounds matched the project SDC within
+0.23 ps. The register nearest the mean arrival is a near tie that can fall on
+a different register in the netlist view than in the database. The check
+failed on a copy whose ``glarus_cfr.sdc`` still sourced the helper and whose
+shift clk_core output budget was raised by 9.64 ps.
 
 ===========================  ======  ============  ================  ================
 Model                        Ports   Setup, hold   Late clock-to-    Early clock-to-

@@ -3,8 +3,9 @@
 # check_views.py    Hand-off views read back and compared
 # ---------------------------------------------------------------------------
 #
-# Usage: scripts/check_views.py VIEWS_DIR WORK_DIR, with FLOW_HOME in the
-# environment. The GDS step needs a Python with klayout.db.
+# Usage: scripts/check_views.py VIEWS_DIR WORK_DIR [STEP ...], with FLOW_HOME
+# in the environment. The steps are lef, gds, sdc and models, all by default.
+# The GDS step needs a Python with klayout.db.
 
 import os
 import re
@@ -47,6 +48,22 @@ MODELS = (
     ("shift", "SS", "glarus_cfr_shift_ss.lib", "glarus_cfr_shift.sdc", "glarus_cfr_max.spef"),
     ("shift", "FF", "glarus_cfr_shift_ff.lib", "glarus_cfr_shift.sdc", "glarus_cfr_min.spef"),
 )
+
+# Hand-off SDC files, the project SDC each is resolved from, and the ports
+# whose delays are compared. The resolved budgets may differ from the
+# project's by a few tenths of a ps, because the register nearest the mean
+# arrival is a near tie that can fall differently in the database and in the
+# netlist view.
+SDC_FILES = (
+    ("func", "glarus_cfr.sdc", "constraints/glarus_cfr_func.sdc",
+     ("s_axis_tdata[0]", "s_axis_tvalid", "cfg_req", "cfg_wdata[31]",
+      "m_axis_tdata[31]", "m_axis_tvalid", "cfg_ack", "cfg_rdata[0]")),
+    ("shift", "glarus_cfr_shift.sdc", "constraints/glarus_cfr_shift.sdc",
+     ("scan_in[0]", "scan_in[1]", "scan_in[15]", "scan_out[0]", "scan_out[1]", "scan_out[15]")),
+)
+BUDGET_TOLERANCE_PS = 0.5
+HELPER_CALL = re.compile(r"(?:^|[;\[{])\s*source\b|\b(?:at_mean_arrival|mean_clock_arrival)\b", re.M)
+STEPS = ("lef", "gds", "sdc", "models")
 
 failures = []
 
@@ -278,6 +295,83 @@ def check_gds(views, netlist):
 
 
 # ---------------------------------------------------------------------------
+# Constraints
+# ---------------------------------------------------------------------------
+
+
+def check_sdc(views, work, ports):
+    spef = views / f"{TOP}_max.spef"
+    for mode, name, project, sample in SDC_FILES:
+        step = f"sdc {mode}"
+        path = views / name
+        if not path.is_file():
+            fail(step, f"missing {name}")
+            continue
+
+        # Nothing from outside the hand-off
+        calls = [line.strip() for line in path.read_text().splitlines()
+                 if HELPER_CALL.search(line) and not line.lstrip().startswith("#")]
+        for line in calls[:5]:
+            print(f"check_views: {step} {name} calls {line}")
+        if calls:
+            fail(step, f"{name} sources a file or calls the sign-off helper in {len(calls)} lines")
+            continue
+        if not spef.is_file():
+            fail(step, f"missing {spef.name}")
+            continue
+
+        # Port delays against the project SDC, netlist and SPEF at SS
+        absent = [port for port in sample if port not in ports]
+        if absent:
+            fail(step, f"ports {', '.join(absent)} are not in the netlist")
+            continue
+        inputs = [port for port in sample if ports[port] == "input"]
+        outputs = [port for port in sample if ports[port] == "output"]
+        results = {}
+        for label, sdc in (("project", ROOT / project), ("hand-off", path)):
+            lines, error = session("sdc", work / f"sdc_{mode}_{label}.log", CORNER="SS",
+                                   NETLIST=str(views / f"{TOP}.v"), SPEF=str(spef), SDC=str(sdc),
+                                   INPUTS=" ".join(inputs), OUTPUTS=" ".join(outputs))
+            if error:
+                fail(step, f"{label} SDC: {error}")
+                break
+            results[label] = port_results(lines)
+        if len(results) != 2:
+            continue
+
+        misses = []
+        differences = []
+        table = work / f"sdc_{mode}.txt"
+        with table.open("w") as file:
+            file.write(f"{'port':<16} {'delay':<14} {'project':>9} {'hand-off':>9} {'diff':>7}\n")
+            for port in inputs + outputs:
+                if port not in results["project"] or port not in results["hand-off"]:
+                    misses.append(f"{port} not reported")
+                    continue
+                kind = "input arrival" if ports[port] == "input" else "output required"
+                for side, project_value, handoff_value in zip(
+                        ("max", "min"), results["project"][port][1:], results["hand-off"][port][1:]):
+                    if "none" in (project_value, handoff_value):
+                        misses.append(f"{port} {side} untimed with the {'project' if project_value == 'none' else 'hand-off'} SDC")
+                        continue
+                    difference = float(handoff_value) - float(project_value)
+                    differences.append(difference)
+                    file.write(f"{port:<16} {kind.split()[0] + ' ' + side:<14} {float(project_value):9.2f} "
+                               f"{float(handoff_value):9.2f} {difference:+7.2f}\n")
+                    if abs(difference) > BUDGET_TOLERANCE_PS:
+                        misses.append(f"{port} {side} {kind} {handoff_value} ps, project {project_value} ps")
+        if differences:
+            print(f"check_views: {step} {name} against {Path(project).name}: {len(differences)} port delays, "
+                  f"difference {min(differences):+.2f} to {max(differences):+.2f} ps")
+        for miss in misses[:10]:
+            print(f"check_views: {step} {miss}")
+        if misses or not differences:
+            fail(step, f"{len(misses)} port delays differ or are untimed, see {table}")
+        else:
+            print(f"check_views: {step} PASS")
+
+
+# ---------------------------------------------------------------------------
 # Timing models
 # ---------------------------------------------------------------------------
 
@@ -460,11 +554,12 @@ def check_models(views, work, ports, declarations):
 
 
 def main():
-    if len(sys.argv) != 3 or "FLOW_HOME" not in os.environ:
-        print("usage: FLOW_HOME=... check_views.py VIEWS_DIR WORK_DIR")
+    steps = sys.argv[3:] or list(STEPS)
+    if len(sys.argv) < 3 or "FLOW_HOME" not in os.environ or not set(steps) <= set(STEPS):
+        print(f"usage: FLOW_HOME=... check_views.py VIEWS_DIR WORK_DIR [{' '.join(STEPS)}]")
         print("VIEW CHECK FAIL")
         return 1
-    views, work = (Path(argument).resolve() for argument in sys.argv[1:])
+    views, work = (Path(argument).resolve() for argument in sys.argv[1:3])
     work.mkdir(parents=True, exist_ok=True)
     netlist = views / f"{TOP}.v"
     required = [views / f"{TOP}.{suffix}" for suffix in ("gds", "lef", "v", "sdc")]
@@ -479,9 +574,14 @@ def main():
         print("VIEW CHECK FAIL")
         return 1
 
-    check_lef(views, work, ports)
-    check_gds(views, netlist)
-    check_models(views, work, ports, declarations)
+    if "lef" in steps:
+        check_lef(views, work, ports)
+    if "gds" in steps:
+        check_gds(views, netlist)
+    if "sdc" in steps:
+        check_sdc(views, work, ports)
+    if "models" in steps:
+        check_models(views, work, ports, declarations)
 
     if failures:
         print(f"VIEW CHECK FAIL ({', '.join(failures)}; {views})")

@@ -39,6 +39,24 @@ proc worst_slack {direction port delay} {
   return [expr {$worst eq "" ? "none" : [format %.2f $worst]}]
 }
 
+# Arrival at an input port or required time at an output port, in ps
+proc port_time {direction port delay} {
+  set paths [find_timing_paths -$direction [get_ports $port] -path_delay $delay]
+  if {[llength $paths] == 0} {
+    return none
+  }
+  set path [lindex $paths 0]
+  set points [get_property $path points]
+  if {$direction eq "from"} {
+    return [format %.2f [get_property [lindex $points 0] arrival]]
+  }
+
+  # The points carry no required time, so it is taken from the slack.
+  set arrival [get_property [lindex $points end] arrival]
+  set slack [get_property $path slack]
+  return [format %.2f [expr {$delay eq "max" ? $arrival + $slack : $arrival - $slack}]]
+}
+
 proc report_ports {} {
   foreach port $::env(INPUTS) {
     report port $port in [worst_slack from $port max] [worst_slack from $port min]
@@ -127,6 +145,32 @@ if {$step eq "netlist"} {
   report_parasitic_annotation
   read_sdc $::env(SDC)
   report_ports
+  report done
+  exit 0
+}
+
+# ---------------------------------------------------------------------------
+# Port delays of an SDC on the netlist at SS
+# ---------------------------------------------------------------------------
+
+# The clocks are propagated as at sign-off, and clock_tree_built lets the
+# project SDC's helper name its reference registers.
+if {$step eq "sdc"} {
+  read_corner_libraries $::env(CORNER)
+  read_liberty $platform_dir/lib/NLDM/fakeram7_256x32.lib
+  read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+  read_verilog $::env(NETLIST)
+  link_design $::env(TOP)
+  read_spef $::env(SPEF)
+  set ::clock_tree_built 1
+  read_sdc $::env(SDC)
+  set_propagated_clock [all_clocks]
+  foreach port $::env(INPUTS) {
+    report port $port in [port_time from $port max] [port_time from $port min]
+  }
+  foreach port $::env(OUTPUTS) {
+    report port $port out [port_time to $port max] [port_time to $port min]
+  }
   report done
   exit 0
 }

@@ -4,14 +4,16 @@
 #
 # Usage: openroad -exit -no_init -threads 4 scripts/write_views.tcl, with
 # DATABASE, GDS, VIEWS_DIR, WORK_DIR, PROJECT_ROOT and FLOW_HOME in the
-# environment. Without CORNER it writes the GDS, LEF, netlist and SDC, and
-# with CORNER set to SS, TT or FF the SPEF and Liberty of that corner. MODE
-# shift writes the shift-mode Liberty from the corner's SPEF.
+# environment. Without CORNER it writes the GDS, LEF and netlist, and with
+# CORNER set to SS, TT or FF the SPEF and Liberty of that corner. MODE shift
+# writes the shift-mode Liberty from the corner's SPEF. VIEW sdc writes the
+# SDC of MODE with its port budgets resolved on the SS SPEF.
 
 set views $::env(VIEWS_DIR)
 set work $::env(WORK_DIR)
 set corner [expr {[info exists ::env(CORNER)] ? $::env(CORNER) : ""}]
 set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
+set view [expr {[info exists ::env(VIEW)] ? $::env(VIEW) : ""}]
 set platform_dir $::env(FLOW_HOME)/platforms/asap7
 set mode_sdc [dict create \
   func  $::env(PROJECT_ROOT)/constraints/glarus_cfr_func.sdc \
@@ -152,14 +154,6 @@ if {$corner eq ""} {
   write_verilog -remove_cells $physical $netlist
   end_view $netlist $start
 
-  # Constraints of both modes as signed off
-  foreach {name source} [list glarus_cfr.sdc [dict get $mode_sdc func] \
-                              glarus_cfr_shift.sdc [dict get $mode_sdc shift]] {
-    set sdc $views/$name
-    set start [begin_view $sdc]
-    file copy $source $sdc
-    end_view $sdc $start
-  }
   exit
 }
 
@@ -190,6 +184,85 @@ read_liberty $library_dir/fakeregfile_64x64.lib
 
 read_db $::env(DATABASE)
 set block [ord::get_db_block]
+
+# ---------------------------------------------------------------------------
+# Constraints with resolved port budgets
+# ---------------------------------------------------------------------------
+
+# Each at_mean_arrival call becomes a plain -clock, and its budget takes in
+# the SS clock arrival at the register that the call names, the late one for
+# -max and the early one for -min, as the timer applies a reference pin. An
+# output budget counts back from that arrival, so it is reduced by it.
+if {$view eq "sdc"} {
+  if {$corner ne "SS"} {
+    error "write_views: the SDC view is resolved at SS, not $corner"
+  }
+  set spef $views/glarus_cfr_max.spef
+  if {![file isfile $spef]} {
+    error "write_views: glarus_cfr_max.spef is missing, write the func views of SS first"
+  }
+  read_spef $spef
+  set ::clock_tree_built 1
+  set source_sdc [dict get $mode_sdc $mode]
+  read_sdc $source_sdc
+  set_propagated_clock [all_clocks]
+
+  set file [open $source_sdc]
+  set text [read $file]
+  close $file
+  set call {^(set_(input|output)_delay) -(max|min) (\S+) \{\*\}\[at_mean_arrival (\S+)\](.*)$}
+  set arrivals {}
+  foreach {match command direction side budget clock rest} [regexp -all -inline -line $call $text] {
+    if {[dict exists $arrivals $clock]} {
+      continue
+    }
+    set words [at_mean_arrival $clock]
+    if {[lindex $words 2] ne "-reference_pin"} {
+      error "write_views: at_mean_arrival names no register of $clock"
+    }
+    set pin [lindex $words 3]
+    foreach late_early {max min} {
+      set path [sta::vertex_worst_arrival_path_rf [lindex [$pin vertices] 0] rise $late_early]
+      dict set arrivals $clock $late_early [format %.2f [get_property $path arrival]]
+    }
+    puts [format "write_views: %-8s mean %.2f ps, register %s late %.2f early %.2f ps" $clock \
+            [mean_clock_arrival $clock] [get_full_name $pin] \
+            [dict get $arrivals $clock max] [dict get $arrivals $clock min]]
+  }
+
+  set name [dict get {func glarus_cfr.sdc shift glarus_cfr_shift.sdc} $mode]
+  set sdc $views/$name
+  set start [begin_view $sdc]
+  set resolved {}
+  foreach line [split [string trimright $text] \n] {
+    if {[regexp $call $line match command direction side budget clock rest]} {
+      set arrival [dict get $arrivals $clock $side]
+      set delay [expr {$direction eq "input" ? $budget + $arrival : $budget - $arrival}]
+      set line [format "%s -%s %.2f -clock %s%s" $command $side $delay $clock $rest]
+    } elseif {[regexp {^source /opt/signoff/sdc\.tcl$} $line]} {
+      lappend resolved "# Written by write_views.tcl from [file tail $source_sdc]. Every port delay"
+      lappend resolved "# counts from the clock edge at the block's pin and holds the SS arrival at"
+      lappend resolved "# the register nearest the mean arrival of its clock, late for -max and"
+      lappend resolved "# early for -min, taken off an output delay. The clocks must be propagated."
+      dict for {clock times} $arrivals {
+        lappend resolved [format "#   %-10s late %8.2f ps   early %8.2f ps" $clock [dict get $times max] [dict get $times min]]
+      }
+      continue
+    } elseif {[regexp {^# \S+\.sdc(\s+.*)$} $line match description]} {
+      set line "# $name$description"
+    }
+    lappend resolved $line
+  }
+  set text [join $resolved \n]
+  if {[regexp -line {^\s*source\s|at_mean_arrival|mean_clock_arrival} $text]} {
+    error "write_views: $name still calls the sign-off helper"
+  }
+  set file [open $sdc w]
+  puts $file $text
+  close $file
+  end_view $sdc $start
+  exit
+}
 
 # SPEF
 # The kit has one set of extraction rules, so the maximum, nominal and
