@@ -499,7 +499,8 @@ samples its enable earlier than they sample their data, so apart from the
 pin gate and the coefficient unit's value gate (whose enable includes the
 threshold compare) every enable is an OR of registered flags, at most 23 of
 them (the dispatch counters), three or four gate levels deep. The enables
-have not yet been timed in a placed build.
+are timed with the rest of the block, and the fifth routed build met setup
+at SS with OCV with them.
 
 The gates are listed in the following table. A sample range such as
 "passed 61 to 67" means a passed sample at any of those stages (section 4),

@@ -6,8 +6,9 @@ AXI4-Stream input, cancels peaks above a programmable threshold with scaled
 quarter-sample pulses from three pulse generators, predistorts the result
 with a three-tap memory polynomial, and drives the DAC interpolator with a
 constant latency of 74 cycles. Tables are loaded over a register port on a
-separate 250 MHz clock while the carrier is muted. The block is hardened
-flat, as the single level `glarus_cfr`, on ASAP7 at 1.125 GHz with
+separate 250 MHz clock while the carrier is muted. Every data-path register
+bank is clock-gated by the activity of the samples it holds. The block is
+hardened flat, as the single level `glarus_cfr`, on ASAP7 at 1.125 GHz with
 OpenROAD-flow-scripts.
 
 ![Routed block](runs/routed.png)
@@ -18,47 +19,59 @@ delay line in the middle, and the detector and coefficient unit in the west.
 
 ## Targets and results
 
-The routed figures come from the fourth routed build, made and signed off
-by `make signoff` in a clean checkout, and made again identically from
-commit 9f4154f (see [clean_build](runs/clean_build.rst)).
+The routed figures come from the fifth routed build, made by
+`make signoff SIGNOFF_FLAGS=--record` in a clean checkout at commit
+0ee2f08, continued at 1a8bc15 from the clock tree stage (see [closure_build](runs/closure_build.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.0 | bench `workload` |
-| Latency, constant | at most 80 cycles | 74 on RTL, synthesized and final netlist | bench `workload`, own check |
+| Latency, constant | at most 80 cycles | 74 on RTL, synthesized and final netlist | bench `workload`, own check `netlist-latency` |
 | Peaks cancelled per 64 samples | NUM_PULSE_GEN (3 to 5) | 3, none dropped at capacity | bench `workload` |
-| Standard cells | about 52,000 (limit 104,000) | 61,690 synthesized, 69,204 placed | sign-off `size`, `placement` |
-| Outline | 2:1 at 53% | 198.72 x 99.36 um core, 52.8% at synthesis, 58.8% routed | [placement](runs/placement.rst), own check |
-| Setup at SS with OCV | met | +11.6 ps func, met in shift | sign-off `slack` |
-| Hold at SS, TT and FF | met | +10.4 ps worst (FF), met in shift | sign-off `slack` |
-| Selector loop at SS | met | +299.5 ps placed | [placement](runs/placement.rst) |
-| SLVT share | at most 28% of cells | 2.6% | own check `cell-mix` |
-| Static IR drop | 3% per rail | VDD 1.59%, VSS 1.95%, fed at the SoC's M8 crossings | sign-off `ir` |
-| Clock skew, insertion (SS) | RAM pins within the flip-flops' spread | flip-flops 241.5 to 273.4 ps (31.9 ps), RAMs 252.3 to 271.2 ps | own check `clock-tree` |
-| Scan | 16 chains, clk_core chains within 5% | 15 of 332 to 333, one of 140; shift simulation passes | own check `scan-shift` |
+| Standard cells | about 52,000 (limit 104,000) | 63,213 synthesized, 68,369 placed | sign-off `size`, `placement` |
+| Outline | 2:1 at 53% | 198.72 x 99.36 um core, 52.8% at synthesis, 58.9% routed | [placement](runs/placement.rst), sign-off `goals` |
+| Setup at SS with OCV | met | +10.1 ps func, met in shift | sign-off `slack` |
+| Hold at SS, TT and FF | met | +5.9 ps worst (FF), met in shift | sign-off `slack` |
+| Selector loop at SS with OCV | met within the SLVT cap | +285.7 ps, all LVT | `scripts/selector_loop.tcl` on the sign-off SPEF |
+| SLVT share | at most 28% of cells | 3.3% | own check `cell-mix` |
+| Static IR drop | 3% per rail, 2.25% for the block | VDD 1.60%, VSS 1.96%, fed at the SoC's M8 crossings | sign-off `ir`, `goals` |
+| Clock skew, insertion (SS) | RAM pins within the flip-flops' spread, slew 60 ps at TT | flip-flops 238.4 to 303.8 ps, RAMs 269.2 to 297.7 ps, slew 35.8 ps | own check `clock-tree` |
+| Clock gating | throughout | 4,893 of 5,147 flip-flops behind 37 gates; idle power 46.3 mW (53.9 mW ungated) | own checks `gating-share`, `gating-equivalence`, `make power-windows` |
+| Scan | 16 chains, clk_core chains within 5% | 15 of 333 to 334, one of 140; shift simulation passes | own check `scan-shift` |
 | Reset assertion | no asynchronous edge on a data pin or gate enable | none, on synthesized and final netlists | own check `reset-paths` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
-| Bench, gatesim, coverage, mutants | pass | pass; 99.7% lines, 99.5% branches, 26 of 30 and 20 of 20 mutants | sign-off |
+| Bench, gatesim, coverage | pass | pass; 99.7% lines, 99.5% branches | sign-off |
+| Mutants | 26 of 30, 14 of 20 in control | 24 of 30 (open), 19 of 20 | sign-off `mutants`, `signoff/pending` |
 | Equivalence, crossings, structure | pass | pass | sign-off |
 
 Figures resting on the RAMs' typical-only Liberty views (RAM paths, power
-and IR drop) are estimates. Power on the workload is 81.1 mW at TT, 45.0 mW
-of it in the RAMs.
+and IR drop) are estimates. The RAM views charge power on every clock edge
+whatever the enable, so the RAMs' 28.3 mW shows in idle periods too.
 
 ## Status
 
-The block is signed off. `make signoff`, run end to end in a fresh clone of
-commit 9f4154f with an empty build folder, rebuilt the block from synthesis
-to GDS and ended `SIGNOFF PASS` with 29 checks passed and 5 not applicable
-(frozen, antenna, rebuilt, levels, faults). Its figures equal those recorded
-in `runs/signoff.csv`, and the project's own checks passed on the same
-database. The whole target took 89 minutes on 8 threads. Nothing stands in
-`signoff/pending`.
+The block is not signed off. `make signoff SIGNOFF_FLAGS=--record`, run in
+a clean checkout with an empty build folder, rebuilt the block from
+synthesis to GDS and ended `SIGNOFF OPEN` with 28 checks passed, 5 not
+applicable (frozen, antenna, rebuilt, levels, record) and one open: the
+mutants check catches 24 of 30 against a bar of 26. The six survivors change
+no port value (specification, section 8), and four of them are the cases
+that the command's equivalence proof should set aside but does not finish on
+a design of this size. That item stands in `signoff/pending` with a `tool:`
+reason, and the own check `gating-equivalence` stands in for the clock-gate
+enable mutants. The project's own checks ran on the same database, with
+their results in the run record.
+Everything else that the requirements and the review ask for is met, and the
+figures above are recorded in `runs/signoff.csv`.
+
+Release 1.0 has not been made. Its release run (`signoff run --release`,
+which allows nothing open) cannot pass while the mutants item is open.
 
 The RTL is frozen at commit 39d4565 (`doc/specification.rst`, section 9),
-with one change since, listed there with its reason: two flip-flops that
-align each reset's assertion (review finding DR-12). The frozen outline is a
-203.04 x 103.68 um die (21,051 um2) and a 198.72 x 99.36 um core
+with two changes since, listed there with their reasons: two flip-flops that
+align each reset's assertion (review finding DR-12), and the clock gates on
+every data-path bank (the requirements' clock gating throughout). The frozen
+outline is a 203.04 x 103.68 um die (21,051 um2) and a 198.72 x 99.36 um core
 (19,745 um2), sized for 52.8% utilization at the first synthesis.
 
 The design is a single flat level, so there is no timing across a hierarchy
@@ -66,16 +79,23 @@ to report beyond the sign-off run's own.
 
 The supply pins are the M7 straps, and M8 and M9 are left to the SoC. The
 drop is analysed fed only where the SoC's M8 straps cross those pins, in the
-positions given in `doc/integration.rst`. `make views` writes the hand-off
-views (GDS, LEF, netlist, SDC, SPEF and Liberty at SS, TT and FF).
+positions given in `doc/integration.rst`, which also gives the split of the
+3% limit between the SoC (0.75%) and the block (2.25%). `make views` writes
+the hand-off views: GDS, LEF, netlist, SPEF, the func SDC with Liberty at SS,
+TT and FF, and the shift SDC with Liberty at SS and FF. `make check-views`
+reads them back.
 
 ## Tools
 
 The project needs the machine's `signoff` command, which is its sign-off:
 only `SIGNOFF PASS` from `signoff run signoff/glarus_cfr.toml` counts as
 signed off. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7
-platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog and
-Python 3.11.
+platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
+Python 3.11, and KLayout's Python module (`$PYTHON_EXE`) for `check-views`.
+
+Where the sign-off command can't judge an item, an own check stands in, and
+`signoff/pending` says so: the mutants whose equivalence proof stops at its
+time limit are covered by the own check `gating-equivalence`.
 
 ## Test
 
@@ -84,21 +104,25 @@ The test command, which CI runs on every change:
     signoff run signoff/glarus_cfr.toml --only lock,design,bench,coverage,mutants
 
 `.ci/run` also runs the model's own tests, checks that `tests/cases` match
-`tests/gen_cases.py`, runs the four-state reset check, takes the flow
-through global placement, checks the floorplan targets and the reset paths
-of the synthesized netlist, and runs
-`signoff run signoff/glarus_cfr.toml --early` on the placed database. In a
-clean checkout it took 16.6 minutes.
+`tests/gen_cases.py`, runs the four-state reset check and the gating
+equivalence, takes the flow through global placement, checks the floorplan
+targets, the reset paths and the gating share of the synthesized netlist,
+and runs `signoff run signoff/glarus_cfr.toml --early` on the placed
+database. In a clean checkout with an empty HOME it took 36.7 minutes,
+run at low priority beside a layout run.
 
 ## Build
 
     make synth          # Yosys, unit hierarchy kept, LVT
     make floorplan      # outline, RAMs, pins, grid, scan flip-flops
     make place          # global placement, scan chains, repair
-    make cts route finish   # clock trees, routing, fill, GDS
+    make cts route finish   # clock trees, chains along the tree, routing, GDS
     make signoff        # the sign-off command and the project's own checks
     make views          # hand-off views from the routed database
-    make own-checks     # scan shift, clock tree, Vt mix, netlist latency, resets
+    make check-views    # the views read back and compared with the netlist
+    make own-checks     # scan shift, clock tree, Vt mix, netlist latency,
+                        # resets, gating share and equivalence
+    make power-windows  # power at TT on the workload and on an idle stretch
     make picture        # runs/routed.png
     make check-floorplan place-report unit-cells
 
@@ -112,11 +136,11 @@ Stages rerun when the content of their inputs changes. Results go under
 | `rtl/` | SystemVerilog, one module per file, top `glarus_cfr` |
 | `models/` | simulation models of the two RAM macros |
 | `model/` | bit-exact reference model and its tests |
-| `tests/` | case generator and the generated cases |
-| `tb/` | top-level testbench and the four-state reset run |
+| `tests/` | case generator, the generated cases, and the faults that own checks must catch |
+| `tb/` | top-level testbench, the four-state reset run, the gating equivalence bench |
 | `constraints/` | SDC of the func and shift modes |
 | `flow/` | flow settings, hooks, floorplan and grid scripts |
 | `scripts/` | the project's own checks and reports |
-| `signoff/` | sign-off configuration and the locked limits |
+| `signoff/` | sign-off configuration, the locked limits and the pending list |
 | `doc/` | specification, interface, integration notes and review record |
 | `runs/` | run table and run records |
