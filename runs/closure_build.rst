@@ -130,6 +130,27 @@ held_magnitude[6] to held_coefficient_q[10] through 24-bit compare logic,
 the load select and one placement buffer, all LVT cells: arrival 863.6 ps,
 required 1149.3 ps, slack +285.7 ps. The SLVT share of the block is 3.3%.
 
+Own checks
+----------
+
+``make own-checks`` ran at the end of the same target, on the final database:
+
+::
+
+    SCAN SHIFT PASS (final.odb)          16 chains, clk_core 333 to 334, clk_cfg 140
+    CLOCK TREE PASS (final.odb)          SS flip-flops 238.4 to 303.8 ps, RAMs 269.2 to 297.7 ps
+    CELL MIX PASS (final.odb)            SLVT 3.3% of 68369 cells, utilization 58.9%
+    NETLIST LATENCY PASS (74 cycles on RTL, synthesized and layout netlists)
+    RESET XCHECK PASS
+    reset_paths: PASS (synthesized and final netlists)
+    GATING SHARE PASS (final.v: 4893 of 5147 flip-flops behind 37 clock gates)
+    GATING EQUIVALENCE PASS (4000000 clk_core cycles over seeds 1 2 3 4, 69 s)
+    OWN CHECKS PASS (build/glarus_cfr/final.odb)
+
+The target took 43 minutes to placement and 154 minutes from the clock tree
+on, on 8 threads shared with trial runs and a CI run, against 89 minutes for
+the whole of the fourth build's.
+
 Before and after
 ----------------
 

@@ -59,8 +59,7 @@ no port value (specification, section 8), and four of them are the cases
 that the command's equivalence proof should set aside but does not finish on
 a design of this size. That item stands in `signoff/pending` with a `tool:`
 reason, and the own check `gating-equivalence` stands in for the clock-gate
-enable mutants. The project's own checks ran on the same database, with
-their results in the run record.
+enable mutants. The project's own checks passed on the same database.
 Everything else that the requirements and the review ask for is met, and the
 figures above are recorded in `runs/signoff.csv`.
 
