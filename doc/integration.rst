@@ -68,7 +68,8 @@ corner.
 In the shift-mode copy ``scan_en`` is also left free. OpenSTA passes no rising
 edge through a clock gate whose test enable is held at 1, so the chains that
 begin or end behind a gate have no timing at their ports (scan_in[2] to [5]
-and [7], and scan_out[2] to [5], [7] and [8], on the build of commit 4fe9951).
+and [7], and scan_out[2] to [5], [7] and [8], on the build of commit 4fe9951,
+and more now that every data-path bank is gated).
 The shift paths are the same with ``scan_en`` free, and the shift models also
 hold setup and hold arcs for ``scan_en`` itself. An SoC that times the block's
 netlist in OpenSTA with ``glarus_cfr_shift.sdc`` meets the same loss at those
@@ -99,22 +100,24 @@ pins are sinks of the block's own ``clk_core`` tree and need nothing from the
 SoC.
 
 The insertion delay from each clock pin to the block's sinks is given in ps
-in the following table, for the build of commit 4fe9951. It was measured on
-the routed database with its extracted parasitics and without derates, in one
-session for each corner (``make clock-tree``).
+in the following table, for the fifth routed build (commit 1a8bc15). It was
+measured on the routed database with its extracted parasitics and without
+derates, in one session for each corner (``make clock-tree``). The spread
+among the clk_core flip-flops comes from 37 gated trees balanced against a
+small ungated one.
 
 ======  ========  ==========  ========  ========  ========
 Corner  Clock     Sinks            Min      Mean       Max
 ======  ========  ==========  ========  ========  ========
-SS      clk_core  flip-flops     241.5     258.6     273.4
-SS      clk_core  RAMs           252.3     260.4     271.2
-SS      clk_cfg   flip-flops     136.4     138.1     139.7
-TT      clk_core  flip-flops     179.4     191.8     204.2
-TT      clk_core  RAMs           187.4     193.7     202.7
-TT      clk_cfg   flip-flops     100.3     101.8     103.6
-FF      clk_core  flip-flops     142.5     153.8     165.7
-FF      clk_core  RAMs           150.2     155.7     164.0
-FF      clk_cfg   flip-flops      78.6      81.1      83.5
+SS      clk_core  flip-flops     238.4     263.2     303.8
+SS      clk_core  RAMs           269.2     283.2     297.7
+SS      clk_cfg   flip-flops     114.2     119.8     130.8
+TT      clk_core  flip-flops     175.6     195.1     225.5
+TT      clk_core  RAMs           200.0     210.7     220.9
+TT      clk_cfg   flip-flops      84.6      88.9      97.1
+FF      clk_core  flip-flops     139.9     156.6     180.9
+FF      clk_core  RAMs           160.8     170.0     178.0
+FF      clk_cfg   flip-flops      67.5      71.2      78.0
 ======  ========  ==========  ========  ========  ========
 
 The block's own SDC counts each port budget from the clock arrival at the
@@ -126,17 +129,16 @@ sign-off derates, so the delays at SS equal those of sign-off. At TT and FF
 the clock arrives earlier, and the hand-off files are then stricter than
 sign-off by the difference. The clocks must be propagated, as in sign-off.
 ``make views`` resolves the budgets in one session for each mode on the
-routed database and its SS SPEF. The arrivals and budgets of the earlier
-build on which the SDC check of section 6 was run are given in ps in the
-following table.
+routed database and its SS SPEF. The arrivals and budgets of the fifth routed
+build (commit 1a8bc15) are given in ps in the following table.
 
 =====  ========  ======  ======  ======  ================  ================
 Mode   Clock     Mean    Late    Early   Input -max        Output -max
 =====  ========  ======  ======  ======  ================  ================
-func   clk_core  253.43  271.12  235.73  400 to 671.12     355 to 83.88
-func   clk_cfg   134.89  144.57  125.17  2000 to 2144.57   2000 to 1855.43
-shift  clk_core  252.12  269.64  234.59  5000 to 5269.64   5000 to 4730.36
-shift  clk_cfg   134.78  144.46  125.09  5000 to 5144.46   5000 to 4855.54
+func   clk_core  257.55  276.29  238.81  400 to 676.29     355 to 78.71
+func   clk_cfg   117.07  122.34  105.11  2000 to 2122.34   2000 to 1877.66
+shift  clk_core  270.22  287.95  252.43  5000 to 5287.95   5000 to 4712.05
+shift  clk_cfg   112.61  121.13  104.16  5000 to 5121.13   5000 to 4878.87
 =====  ========  ======  ======  ======  ================  ================
 
 In func mode ``scan_en`` and ``test_mode`` must be held at 0. The func
@@ -212,15 +214,16 @@ a reset pin must stay low for at least three edges of its clock.
 
 In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 10 ns. Each of the 16 chains runs from ``scan_in[k]`` to ``scan_out[k]`` in
-one clock domain. The chains of the build of commit 4fe9951, traced on its
-routed database, are given in the following table. An inverting chain
-delivers the complement of the bit shifted in.
+one clock domain. The chains of the fifth routed build (commit 1a8bc15),
+traced on its routed database by the own check ``scan-shift``, are given in
+the following table. An inverting chain delivers the complement of the bit
+shifted in.
 
 ===================================  ========  ==========  =============
 Chains                               Clock     Flip-flops  Polarity
 ===================================  ========  ==========  =============
-0, 1, 3, 5, 6, 8, 10, 11, 13         clk_core  332         non-inverting
-2, 4, 7, 9, 12, 14                   clk_core  333         inverting
+0, 1, 3, 5, 6, 8, 10, 11, 13         clk_core  333         inverting
+2, 4, 7, 9, 12, 14                   clk_core  334         non-inverting
 15                                   clk_cfg   140         non-inverting
 ===================================  ========  ==========  =============
 
@@ -228,7 +231,7 @@ The SoC chains the instances by connecting ``scan_out[k]`` of one instance to
 ``scan_in[k]`` of the next, so that every SoC chain stays in one clock domain.
 It times these connections with the shift-mode models. Their arcs count from
 the block's clock pins and so include the block's own clock insertion. The
-arcs of the build of commit 4fe9951 are given in ps in the following table,
+arcs of the fifth routed build are given in ps in the following table,
 for ideal clock pins, scan inputs without a driver and 10 fF on the scan
 outputs. The early clock-to-output is that of the routed netlist, because the
 models keep only the late one (section 1).
@@ -237,18 +240,18 @@ models keep only the late one (section 1).
 Corner  Chains  Setup at         Hold at          Clock-to-output  Clock-to-output
                 scan_in          scan_in          late, model      early, netlist
 ======  ======  ===============  ===============  ===============  ===============
-SS      0-14    -113.5 to -79.3  116.3 to 161.6   357.2 to 444.6   340.0 to 429.5
-SS      15      -24.5            56.6             257.5            248.3
-FF      0-14    -78.9 to -54.7   83.6 to 101.4    207.3 to 272.7   199.1 to 259.7
-FF      15      -21.3            40.4             142.3            138.4
+SS      0-14    -127.1 to -71.0  136.4 to 182.0   345.0 to 495.1   333.4 to 476.4
+SS      15      4.1              28.2             226.2            216.7
+FF      0-14    -77.4 to -32.8   67.1 to 103.8    199.9 to 296.1   194.4 to 283.3
+FF      15      -6.4             26.0             125.4            121.0
 ======  ======  ===============  ===============  ===============  ===============
 
 The hold slack at ``scan_in[k]`` of the next instance is the early
 clock-to-output of ``scan_out[k]``, plus the SoC's wire delay, minus the hold
 arc of ``scan_in[k]``, minus the time by which the clock reaches the next
 instance's pin after the driving instance's pin. With equal clock arrivals and
-no wire, the slack at FF is at least 110 ps on the clk_core chains (chain 5)
-and 98 ps on the clk_cfg chain. Setup is no concern at the 10 ns shift clock.
+no wire, the slack at FF is at least 92.7 ps on the clk_core chains (chain 6)
+and 95.0 ps on the clk_cfg chain. Setup is no concern at the 10 ns shift clock.
 
 For timing the block's netlist, the project's shift constraints give every
 scan port 5000 ps of input or output delay and a minimum of 0 ps, counted from
@@ -297,26 +300,33 @@ Late clock-to-output            -5 to +5
 Early clock-to-output           -5 to +30
 ==============================  ================
 
-The results of the views of the build of commit 4fe9951 are given in ps in
-the following table. The check passed on them, and it failed on a copy of
-the views with one west pin moved 2 um off the edge and one scan_in hold arc
-of ``glarus_cfr_shift_ff.lib`` raised by 10%. The check does not judge the
-SPEF against the layout or the GDS below its top cell.
-
-The SDC check was run alone on the views of an earlier build, where the
-delays of 16 func and 12 shift port bounds matched the project SDC within
-0.23 ps. The register nearest the mean arrival is a near tie that can fall on
-a different register in the netlist view than in the database. The check
-failed on a copy whose ``glarus_cfr.sdc`` still sourced the helper and whose
-shift clk_core output budget was raised by 9.64 ps.
+The results of the views of the fifth routed build (commit 1a8bc15) are
+given in ps in the following table. The LEF, GDS and model checks passed on
+them. The check failed once before, on a copy of the views of an earlier
+build with one west pin moved 2 um off the edge and one scan_in hold arc of
+``glarus_cfr_shift_ff.lib`` raised by 10%. It does not judge the SPEF against
+the layout or the GDS below its top cell.
 
 ===========================  ======  ============  ================  ================
 Model                        Ports   Setup, hold   Late clock-to-    Early clock-to-
                                                    output            output
 ===========================  ======  ============  ================  ================
-``glarus_cfr_ss.lib``        13      0.00          -1.27 to -0.49    +7.58 to +13.64
-``glarus_cfr_tt.lib``        13      0.00          -1.21 to -0.45    +4.71 to +9.13
-``glarus_cfr_ff.lib``        13      0.00 to 0.01  -1.19 to -0.47    +3.08 to +6.62
-``glarus_cfr_shift_ss.lib``  32      0.00          -0.65 to -0.49    +6.61 to +21.24
-``glarus_cfr_shift_ff.lib``  32      0.00          -0.62 to -0.51    +2.97 to +12.16
+``glarus_cfr_ss.lib``        13      0.00          -1.11 to -0.50    +7.66 to +13.41
+``glarus_cfr_tt.lib``        13      0.00          -1.08 to -0.46    +4.71 to +9.32
+``glarus_cfr_ff.lib``        13      0.00          -1.07 to -0.47    +3.08 to +6.74
+``glarus_cfr_shift_ss.lib``  32      0.00          -0.70 to -0.54    +7.21 to +17.14
+``glarus_cfr_shift_ff.lib``  32      0.00 to 0.01  -0.63 to -0.51    +3.17 to +9.14
 ===========================  ======  ============  ================  ================
+
+The SDC check fails on this build. In func mode the 16 port bounds match the
+project SDC within 0.22 ps, but in shift mode four of the 12 differ by
+0.52 ps, over the 0.5 ps limit. The register nearest the mean arrival is a
+near tie that can fall on a different register in the netlist view than in
+the database, so the resolved clk_core shift budget sits 0.52 ps from the
+one that the project SDC gives with the netlist view. The hand-off shift
+budgets may therefore differ from sign-off's by that much. The check failed
+as intended on a copy of an earlier build's views whose ``glarus_cfr.sdc``
+still sourced the helper and whose shift clk_core output budget was raised
+by 9.64 ps. In shift mode it frees ``scan_en`` in both sessions, as for the
+models, because with the gates on every data-path bank the ports of chains 0,
+1 and 15 are otherwise untimed.

@@ -329,7 +329,7 @@ def check_sdc(views, work, ports):
         outputs = [port for port in sample if ports[port] == "output"]
         results = {}
         for label, sdc in (("project", ROOT / project), ("hand-off", path)):
-            lines, error = session("sdc", work / f"sdc_{mode}_{label}.log", CORNER="SS",
+            lines, error = session("sdc", work / f"sdc_{mode}_{label}.log", CORNER="SS", MODE=mode,
                                    NETLIST=str(views / f"{TOP}.v"), SPEF=str(spef), SDC=str(sdc),
                                    INPUTS=" ".join(inputs), OUTPUTS=" ".join(outputs))
             if error:

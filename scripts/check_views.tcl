@@ -165,6 +165,12 @@ if {$step eq "sdc"} {
   set ::clock_tree_built 1
   read_sdc $::env(SDC)
   set_propagated_clock [all_clocks]
+
+  # OpenSTA passes no edge through a clock gate whose test enable is held at
+  # 1, so in shift mode scan_en is freed in both sessions, as for the models.
+  if {$::env(MODE) eq "shift"} {
+    unset_case_analysis [get_ports scan_en]
+  }
   foreach port $::env(INPUTS) {
     report port $port in [port_time from $port max] [port_time from $port min]
   }
