@@ -212,6 +212,9 @@ Not run or not met
   configuration without the flag, on the rebuild of 4fe9951, since
   ``signoff run --release`` refuses ``--only``. They run in this
   configuration only with ``--release``, which was not run.
-* The hand-off views and ``check-views`` were run on the rebuild of 4fe9951,
-  not on this build, and the figures in the integration notes are that
-  build's.
+* ``make views`` and ``make check-views`` were run on this build after the
+  sign-off run. The LEF, GDS and the five timing models passed. The SDC check
+  failed in shift mode: four clk_core scan port bounds of the hand-off SDC lie
+  0.52 ps from the project SDC's, over the check's 0.5 ps limit, because the
+  register nearest the mean arrival is a near tie (Glarus-CFR Integration
+  Notes, section 6). It is a listed miss.

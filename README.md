@@ -82,7 +82,9 @@ positions given in `doc/integration.rst`, which also gives the split of the
 3% limit between the SoC (0.75%) and the block (2.25%). `make views` writes
 the hand-off views: GDS, LEF, netlist, SPEF, the func SDC with Liberty at SS,
 TT and FF, and the shift SDC with Liberty at SS and FF. `make check-views`
-reads them back.
+reads them back: on the fifth build the LEF, GDS and models pass, and the
+shift SDC misses its 0.5 ps match with the project SDC by 0.02 ps (a listed
+miss, integration notes section 6).
 
 ## Tools
 
