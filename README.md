@@ -109,8 +109,8 @@ The test command, which CI runs on every change:
 equivalence, takes the flow through global placement, checks the floorplan
 targets, the reset paths and the gating share of the synthesized netlist,
 and runs `signoff run signoff/glarus_cfr.toml --early` on the placed
-database. In a clean checkout with an empty HOME it took 36.7 minutes,
-run at low priority beside a layout run.
+database. In a clean checkout with an empty HOME it took 34.4 minutes
+(commit 092c013).
 
 ## Build
 
