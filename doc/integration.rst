@@ -276,9 +276,10 @@ View                           Check
                                equal to the die, and as many fakeram7_256x32
                                and fakeregfile_64x64 instances as the netlist
 ``glarus_cfr.sdc`` and        no source command and no call of the sign-off
-``glarus_cfr_shift.sdc``       helper, and loaded on the netlist and SS SPEF,
-                               input arrivals and output required times at
-                               sample ports within 0.5 ps of the project SDC's
+``glarus_cfr_shift.sdc``       helper, and loaded on the netlist and SS SPEF
+                               in OpenROAD, input arrivals and output required
+                               times at sample ports within 0.5 ps of the
+                               project SDC's
 every Liberty model            loads in OpenSTA as the cell ``glarus_cfr`` with
                                the pins of the netlist, times every data port
                                (func) or scan port (shift) with its SDC, and
@@ -318,15 +319,17 @@ Model                        Ports   Setup, hold   Late clock-to-    Early clock
 ``glarus_cfr_shift_ff.lib``  32      0.00 to 0.01  -0.63 to -0.51    +3.17 to +9.14
 ===========================  ======  ============  ================  ================
 
-The SDC check fails on this build. In func mode the 16 port bounds match the
-project SDC within 0.22 ps, but in shift mode four of the 12 differ by
-0.52 ps, over the 0.5 ps limit. The register nearest the mean arrival is a
-near tie that can fall on a different register in the netlist view than in
-the database, so the resolved clk_core shift budget sits 0.52 ps from the
-one that the project SDC gives with the netlist view. The hand-off shift
-budgets may therefore differ from sign-off's by that much. The check failed
-as intended on a copy of an earlier build's views whose ``glarus_cfr.sdc``
-still sourced the helper and whose shift clk_core output budget was raised
-by 9.64 ps. In shift mode it frees ``scan_en`` in both sessions, as for the
-models, because with the gates on every data-path bank the ports of chains 0,
-1 and 15 are otherwise untimed.
+The SDC check passes on this build. The 16 func-mode and 12 shift-mode port
+bounds show no difference from the project SDC's at the reports' 0.01 ps. The
+SDC sessions run in OpenROAD, whose timer resolved the budgets and also times
+the block at sign-off. The standalone OpenSTA (version 3.1.0) puts the mean
+clk_core arrival in shift mode 0.38 ps later and picks another register
+nearest it. With that timer the project SDC gives clk_core scan budgets 0.52
+ps (late) and 0.40 ps (early) from the hand-off SDC's, while the func-mode
+budgets match within 0.22 ps. A timer other than OpenROAD's can therefore
+place the resolved budgets that far from sign-off's. The check failed as
+intended on a copy of these views whose shift clk_core input budget was raised
+by 1 ps, and before on a copy of an earlier build's views whose
+``glarus_cfr.sdc`` still sourced the helper. In shift mode it frees
+``scan_en`` in both sessions, as for the models, because with the gates on
+every data-path bank the ports of chains 0, 1 and 15 are otherwise untimed.

@@ -216,5 +216,10 @@ Not run or not met
   sign-off run. The LEF, GDS and the five timing models passed. The SDC check
   failed in shift mode: four clk_core scan port bounds of the hand-off SDC lie
   0.52 ps from the project SDC's, over the check's 0.5 ps limit, because the
-  register nearest the mean arrival is a near tie (Glarus-CFR Integration
-  Notes, section 6). It is a listed miss.
+  check's sessions ran in the standalone OpenSTA, whose clock arrivals
+  differ from those of OpenROAD's timer, which resolved the budgets. The
+  first diagnosis, a near tie between the database and the netlist, was
+  wrong: OpenROAD picks the same register from both. With the SDC sessions
+  moved to OpenROAD, the check passes on the same views with no difference
+  at 0.01 ps, and fails on a copy whose shift clk_core input budget is
+  raised by 1 ps (Glarus-CFR Integration Notes, section 6).

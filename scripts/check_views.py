@@ -133,9 +133,11 @@ def clock_of(port):
 
 def session(step, log, **settings):
     environment = {**os.environ, "STEP": step, "TOP": TOP, **settings}
-    # OpenROAD reads the abstract. Netlists are read by OpenSTA, which needs
-    # no technology for them.
-    tool = "openroad" if step == "lef" else "sta"
+    # OpenROAD reads the abstract, and times the SDC sessions with the timer
+    # that resolved the budgets, because the standalone OpenSTA puts clock
+    # arrivals up to half a picosecond elsewhere. The model sessions run in
+    # OpenSTA, which needs no technology for a netlist.
+    tool = "openroad" if step in ("lef", "sdc") else "sta"
     command = [tool, "-no_init", "-no_splash", "-threads", THREADS, "-exit", str(ROOT / "scripts/check_views.tcl")]
     try:
         with log.open("w") as file:

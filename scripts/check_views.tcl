@@ -159,6 +159,12 @@ if {$step eq "sdc"} {
   read_corner_libraries $::env(CORNER)
   read_liberty $platform_dir/lib/NLDM/fakeram7_256x32.lib
   read_liberty $platform_dir/lib/NLDM/fakeregfile_64x64.lib
+  read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+  foreach flavour {L R SL} {
+    read_lef $platform_dir/lef/asap7sc7p5t_28_${flavour}_1x_220121a.lef
+  }
+  read_lef $platform_dir/lef/fakeram7_256x32.lef
+  read_lef $platform_dir/lef/fakeregfile_64x64.lef
   read_verilog $::env(NETLIST)
   link_design $::env(TOP)
   read_spef $::env(SPEF)
