@@ -111,8 +111,12 @@ The test command, which CI runs on every change:
 equivalence, takes the flow through global placement, checks the floorplan
 targets, the reset paths and the gating share of the synthesized netlist,
 and runs `signoff run signoff/glarus_cfr.toml --early` on the placed
-database. In a clean checkout with an empty HOME it took 34.4 minutes
-(commit 092c013).
+database. The simulations run beside the flow. In a clean checkout with an
+empty HOME it passed in 30.8 minutes on commit 8af8d86, at low priority
+beside a layout run of 8 threads (36.7 minutes before the simulations ran
+beside the flow, in the same conditions). It has not been timed on an idle
+machine since, and the aim of 20 minutes is not met: synthesis and placement
+alone took 27 minutes in the release build.
 
 ## Build
 
