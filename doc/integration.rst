@@ -275,7 +275,7 @@ View                           Check
 ``glarus_cfr.gds``             top cell ``glarus_cfr`` alone, bounding box
                                equal to the die, and as many fakeram7_256x32
                                and fakeregfile_64x64 instances as the netlist
-``glarus_cfr.sdc`` and        no source command and no call of the sign-off
+``glarus_cfr.sdc`` and         no source command and no call of the sign-off
 ``glarus_cfr_shift.sdc``       helper, and loaded on the netlist and SS SPEF
                                in OpenROAD, input arrivals and output required
                                times at sample ports within 0.5 ps of the

@@ -96,7 +96,19 @@ Mutants                               26 of 30, 14 of 20 control   24 of 30 (ope
 Power and every figure that rests on a RAM path are estimates, because the
 RAMs have a typical-only Liberty view.
 
-4. Known weaknesses and listed misses
+4. Release run
+==============
+
+``make signoff`` in a fresh clone of the commit tagged ``v1.0``, with an
+empty build folder, ended ``SIGNOFF OPEN`` with 29 checks passed and the
+mutants item open. The record check found all 22 main figures equal to
+``runs/signoff.csv``, and the placed, clock-tree and routed databases equal
+those of the fifth routed build. The project's own checks passed.
+``signoff run --release`` on the same build ended ``SIGNOFF FAIL`` on the
+mutants item alone, and all nine faults, the six release ones among them,
+were caught. ``make check-views`` passed on the views of that build.
+
+5. Known weaknesses and listed misses
 =====================================
 
 The following items are open in this release.
@@ -107,9 +119,8 @@ The following items are open in this release.
   sets a bit of a compare that cannot move. None changes a port value. The
   own check ``gating-equivalence`` stands in for the enable mutants. The
   exhaustive check of mutant 22 was made once outside the repository.
-* Release run: ``signoff run --release`` cannot pass while the mutants item
-  is open. The six faults marked ``release = true`` were run only from a copy
-  of the configuration without the flag.
+* Release bars: ``signoff run --release`` cannot pass while the mutants item
+  is open.
 * Timing models: the Liberty models carry no OCV, and their early
   clock-to-output lies up to 13.41 ps (func) and 17.14 ps (shift) above the
   netlist's, because write_timing_model keeps only the late arc.

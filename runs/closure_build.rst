@@ -160,31 +160,31 @@ power windows from ``make power-windows``, clock figures from the own check
 ``clock-tree`` at SS without derates, and hold buffers from
 ``scripts/hold_buffers.tcl`` (cells, tree and global route together).
 
-=====================================  ====================  ====================
-Figure                                 Fourth build          Fifth build
-=====================================  ====================  ====================
-Setup slack, SS with OCV               +11.6 ps              +10.1 ps
-Hold slack, FF                         +10.4 ps              +5.9 ps
-Synthesized cells                      61,690                63,213
-Placed cells                           69,204                68,369
-Utilization                            58.8%                 58.9%
-SLVT share                             2.6%                  3.3%
-Static drop VDD, VSS                   1.59%, 1.95%          1.60%, 1.96%
-Flip-flop clock arrival, SS            241.5 to 273.4 ps     238.4 to 303.8 ps
-RAM clock arrival, SS                  252.3 to 271.2 ps     269.2 to 297.7 ps
-Clock-pin slew, TT (limit 60 ps)       within                35.8 ps
-Power, traffic (sign-off)              81.1 mW               81.7 mW
-Power, traffic (power windows)         80.89 mW              81.44 mW
-Power, idle (power windows)            53.87 mW              46.27 mW
-Hold buffer cells                      2,901                 830
-  scan shift                           2,291                 225
-  RAM inputs                           259                   274
-  ports                                333                   297
-  other functional                     19                    34
-Flip-flops behind a clock gate         2,012 of 5,132        4,893 of 5,147
-Selector loop slack, SS                +275.2 ps (flow SPEF) +285.7 ps
-Mutants caught                         26 of 30              24 of 30 (open)
-=====================================  ====================  ====================
+=====================================  =====================  ====================
+Figure                                 Fourth build           Fifth build
+=====================================  =====================  ====================
+Setup slack, SS with OCV               +11.6 ps               +10.1 ps
+Hold slack, FF                         +10.4 ps               +5.9 ps
+Synthesized cells                      61,690                 63,213
+Placed cells                           69,204                 68,369
+Utilization                            58.8%                  58.9%
+SLVT share                             2.6%                   3.3%
+Static drop VDD, VSS                   1.59%, 1.95%           1.60%, 1.96%
+Flip-flop clock arrival, SS            241.5 to 273.4 ps      238.4 to 303.8 ps
+RAM clock arrival, SS                  252.3 to 271.2 ps      269.2 to 297.7 ps
+Clock-pin slew, TT (limit 60 ps)       within                 35.8 ps
+Power, traffic (sign-off)              81.1 mW                81.7 mW
+Power, traffic (power windows)         80.89 mW               81.44 mW
+Power, idle (power windows)            53.87 mW               46.27 mW
+Hold buffer cells                      2,901                  830
+  scan shift                           2,291                  225
+  RAM inputs                           259                    274
+  ports                                333                    297
+  other functional                     19                     34
+Flip-flops behind a clock gate         2,012 of 5,132         4,893 of 5,147
+Selector loop slack, SS                +275.2 ps (flow SPEF)  +285.7 ps
+Mutants caught                         26 of 30               24 of 30 (open)
+=====================================  =====================  ====================
 
 The clock skew among the flip-flops grew from 31.9 to 65.4 ps at SS, because
 37 gated trees of very different sizes are balanced by the tree builder
@@ -211,7 +211,9 @@ Not run or not met
 * The six faults marked ``release = true`` were run from a copy of the
   configuration without the flag, on the rebuild of 4fe9951, since
   ``signoff run --release`` refuses ``--only``. They run in this
-  configuration only with ``--release``, which was not run.
+  configuration only with ``--release``, which was not run on this build.
+  The release run later ran it, and all six were caught (Release 1.0 run
+  from a fresh clone).
 * ``make views`` and ``make check-views`` were run on this build after the
   sign-off run. The LEF, GDS and the five timing models passed. The SDC check
   failed in shift mode: four clk_core scan port bounds of the hand-off SDC lie

@@ -7,3 +7,4 @@ third_routed,fd82fee,route and sign-off,10.3,0,4.6,0,0,8851,59.0,signoff OPEN: 2
 fourth_routed,430f954 (clean checkout; signed off at b7687e0),route and sign-off,11.6,0,10.4,0,0,8811,58.8,SIGNOFF PASS: 28 passed; first run FAIL on gatesim (bench) and a stale ir row; drop VDD 1.59% VSS 1.95%
 rebuild_9f4154f,9f4154f (fresh clone; make signoff end to end),route and sign-off,11.6,0,10.4,0,0,8811,58.8,SIGNOFF PASS: 29 passed with record; own checks pass; 89 min
 fifth_routed,0ee2f08 (clean checkout; continued at 1a8bc15 from the clock tree),route and sign-off,10.1,0,5.9,0,0,8820,58.9,SIGNOFF OPEN: 28 passed; mutants 24 of 30 open (pending); clock gates throughout; hold buffers 830 cells (2901 before); idle power 46.27 mW (53.87 before)
+release_1.0,5ee1b4f (fresh clone; make signoff end to end),route and sign-off,10.1,0,5.9,0,0,8820,58.9,SIGNOFF OPEN: 29 passed with record; mutants 24 of 30 open (pending); own checks pass; databases equal the fifth build; 168 min

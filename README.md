@@ -63,11 +63,16 @@ enable mutants. The project's own checks passed on the same database.
 Everything else that the requirements and the review ask for is met, and the
 figures above are recorded in `runs/signoff.csv`.
 
-Release 1.0 is the commit tagged `v1.0`, and its note,
+Release 1.0 is the commit tagged `v1.0` (5ee1b4f), and its note,
 `doc/release_1.0.rst`, lists what is delivered, the figures and every known
-weakness and listed miss. It is released from the fifth routed build without
-sign-off: `signoff run --release`, which allows nothing open, cannot pass
-while the mutants item is open.
+weakness and listed miss. It is released without sign-off. Its release run,
+`make signoff` in a fresh clone with an empty build folder, ended
+`SIGNOFF OPEN` with 29 checks passed (the record check among them, all 22
+figures equal to `runs/signoff.csv`) and the mutants item open, and the own
+checks passed. Its placed, clock-tree and routed databases equal the fifth
+build's. `signoff run --release` on that build ended `SIGNOFF FAIL` on the
+mutants item alone, with all nine faults caught, and `make check-views`
+passed on its views ([release_run](runs/release_run.rst)).
 
 The RTL is frozen at commit 39d4565 (`doc/specification.rst`, section 9),
 with two changes since, listed there with their reasons: two flip-flops that
