@@ -22,6 +22,8 @@ delay line in the middle, and the detector and coefficient unit in the west.
 The routed figures come from the fifth routed build, made by
 `make signoff SIGNOFF_FLAGS=--record` in a clean checkout at commit
 0ee2f08, continued at 1a8bc15 from the clock tree stage (see [closure_build](runs/closure_build.rst)).
+The release run of 1.0 (commit 5ee1b4f, end to end in a fresh clone) gave
+the same databases and figures (see [release_run](runs/release_run.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -103,7 +105,10 @@ Python 3.11, and KLayout's Python module (`$PYTHON_EXE`) for `check-views`.
 
 Where the sign-off command can't judge an item, an own check stands in, and
 `signoff/pending` says so: the mutants whose equivalence proof stops at its
-time limit are covered by the own check `gating-equivalence`.
+time limit are covered by the own check `gating-equivalence`. The command
+also refuses a tighter `[limits] ir_drop_pct` in `signoff/glarus_cfr.toml`
+as a restated bar, although its help allows tightening, so a `[[goal]]` on
+`ir_drop_pct` holds the block's 2.25% share instead.
 
 ## Test
 
