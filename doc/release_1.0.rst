@@ -143,5 +143,5 @@ The following items are open in this release.
   review of the design and have not been reviewed independently.
 * Sign-off configuration: a tightened ``[limits] ir_drop_pct`` is refused
   by the command as a restated bar, so a goal holds the block's 2.25% share.
-* CI: ``.ci/run`` took 34.4 minutes on commit 092c013, over its aim of 20,
-  most of it in placement.
+* CI: ``.ci/run`` took 30.8 to 40.5 minutes in its last runs, over its aim
+  of 20, most of it in synthesis and placement.

@@ -121,12 +121,13 @@ The test command, which CI runs on every change:
 equivalence, takes the flow through global placement, checks the floorplan
 targets, the reset paths and the gating share of the synthesized netlist,
 and runs `signoff run signoff/glarus_cfr.toml --early` on the placed
-database. The simulations run beside the flow. In a clean checkout with an
-empty HOME it passed in 30.8 minutes on commit 8af8d86, at low priority
-beside a layout run of 8 threads (36.7 minutes before the simulations ran
-beside the flow, in the same conditions). It has not been timed on an idle
-machine since, and the aim of 20 minutes is not met: synthesis and placement
-alone took 27 minutes in the release build.
+database. The simulations run beside the flow, on 6 cores. In a clean
+checkout with an empty HOME it passed in 40.5 minutes on commit 9f94334, on
+an otherwise idle machine. The simulations ended after 5 minutes, and
+synthesis and placement took 35 (6.4 and 28.4). The same stages took 25
+minutes in an earlier CI run (commit 8af8d86, 30.8 minutes in all, beside a
+layout run), so the machine's speed varies by about 40%. The aim of 20
+minutes is not met, because synthesis and placement alone exceed it.
 
 ## Build
 
