@@ -6,6 +6,8 @@
     "rtl/reset_sync.sv",
     "rtl/table_ram.sv",
     "rtl/delay_ram.sv",
+    "rtl/carry_save_tree.sv",
+    "rtl/square_sum.sv",
     "rtl/input_stage.sv",
     "rtl/peak_detector.sv",
     "rtl/coefficient_unit.sv",

@@ -87,25 +87,29 @@ module coefficient_unit (
     logic [31:0] sample_line [FIRST_STAGE:GAIN_STAGE];
     logic [23:0] magnitude_line [FIRST_STAGE:LAST_STAGE];
 
+    // Every delay stage stores the complement of the one before. The kit's
+    // flip-flops have only an inverted output, so a plain copy costs an
+    // inverter per bit and a complemented copy costs none.
     always_ff @(posedge front_clk) begin
         sample_1 <= {sample_q, sample_i};
-        sample_2 <= sample_1;
+        sample_2 <= ~sample_1;
     end
 
     always_ff @(posedge value_clk) begin
-        sample_line[FIRST_STAGE] <= sample_2;
+        sample_line[FIRST_STAGE] <= ~sample_2;
         for (int stage = FIRST_STAGE + 1; stage <= GAIN_STAGE; stage++) begin
-            sample_line[stage] <= sample_line[stage-1];
+            sample_line[stage] <= ~sample_line[stage-1];
         end
     end
 
     always_ff @(posedge value_clk) begin
         magnitude_line[FIRST_STAGE] <= magnitude;
         for (int stage = FIRST_STAGE + 1; stage <= LAST_STAGE; stage++) begin
-            magnitude_line[stage] <= magnitude_line[stage-1];
+            magnitude_line[stage] <= ~magnitude_line[stage-1];
         end
     end
 
+    // Eight complements from stage 3 to stage 11 leave the magnitude true
     assign peak_magnitude = magnitude_line[LAST_STAGE];
 
     // =======================================================================
@@ -133,25 +137,96 @@ module coefficient_unit (
     end
 
     // =======================================================================
+    // Booth rows
+    // =======================================================================
+
+    // Radix-4 digit selects of a multiplier given with a zero below its LSB
+    function automatic logic [2:0] booth_digit(input logic [2:0] bits);
+        logic negative;
+        logic one;
+        logic two;
+        negative = bits[2];
+        one      = bits[1] ^ bits[0];
+        two      = (bits[2] & ~bits[1] & ~bits[0]) | (~bits[2] & bits[1] & bits[0]);
+        return {negative, two, one};
+    endfunction
+
+    // One row of a 16-bit multiplicand, sign bit inverted so that rows need
+    // no sign extension
+    function automatic logic [17:0] booth_row(input logic [2:0] digit, input logic signed [15:0] multiplicand);
+        logic [17:0] multiple;
+        multiple = ({18{digit[0]}} & 18'(multiplicand)) | ({18{digit[1]}} & (18'(multiplicand) << 1));
+        multiple = multiple ^ {18{digit[2]}};
+        multiple[17] = ~multiple[17];
+        return multiple;
+    endfunction
+
+    // =======================================================================
     // Interpolated gain, stages 6 to 8
     // =======================================================================
 
-    logic signed [23:0] slope_product_6;
-    logic signed [15:0] base_gain_6;
-    logic signed [25:0] gain_rounding;
-    logic signed [17:0] gain_wide_7;
-    logic signed [15:0] gain_8;
+    // Segment start, slope times fraction and the rounding offset in one
+    // sum. Bits below the binary point leave only their carry at stage 6.
+    // The offset is 128 for a positive product and 127 for a negative one.
+    localparam int SLOPE_DIGITS = 5;
+    localparam int SLOPE_ROWS   = SLOPE_DIGITS + 3;
+    localparam int GAIN_WIDTH   = 26;
 
-    always_ff @(posedge value_clk) begin
-        slope_product_6 <= $signed(gain_slope_5) * $signed({1'b0, fraction_5});
-        base_gain_6     <= base_gain_5;
+    // Inverted sign weights and the offset 127
+    function automatic logic [GAIN_WIDTH-1:0] slope_offset();
+        logic [GAIN_WIDTH-1:0] offset;
+        offset = GAIN_WIDTH'(127);
+        for (int digit = 0; digit < SLOPE_DIGITS; digit++) begin
+            offset = offset - (GAIN_WIDTH'(1) << (17 + 2 * digit));
+        end
+        return offset;
+    endfunction
+
+    localparam logic [GAIN_WIDTH-1:0] SLOPE_CONSTANT = slope_offset();
+
+    logic        [10:0]                                fraction_bits;
+    logic                                              slope_negative;
+    logic        [SLOPE_ROWS-1:0][GAIN_WIDTH-1:0]      slope_rows;
+    logic        [GAIN_WIDTH-1:0]                      slope_tree_sum;
+    logic        [GAIN_WIDTH-1:0]                      slope_tree_carry;
+    logic        [17:0]                                gain_sum_6;
+    logic        [17:0]                                gain_carry_6;
+    logic                                              gain_low_carry_6;
+    logic signed [17:0]                                gain_wide_7;
+    logic signed [15:0]                                gain_8;
+
+    assign fraction_bits  = {2'b00, fraction_5, 1'b0};
+    assign slope_negative = gain_slope_5[15] & (fraction_5 != 8'd0);
+
+    always_comb begin
+        logic [2:0] select;
+        slope_rows = '0;
+        for (int digit = 0; digit < SLOPE_DIGITS; digit++) begin
+            select                             = booth_digit(fraction_bits[2*digit +: 3]);
+            slope_rows[digit]                  = GAIN_WIDTH'(booth_row(select, gain_slope_5)) << (2 * digit);
+            slope_rows[SLOPE_DIGITS][2*digit]  = select[2];
+        end
+        slope_rows[SLOPE_DIGITS+1]    = GAIN_WIDTH'($signed({base_gain_5, 7'd0, ~slope_negative}));
+        slope_rows[SLOPE_DIGITS+2]    = SLOPE_CONSTANT;
     end
 
-    // Segment start and rounding offset folded into one sum before the shift
-    assign gain_rounding = slope_product_6[23] ? 26'sd127 : 26'sd128;
+    carry_save_tree #(
+        .ROWS  (SLOPE_ROWS),
+        .WIDTH (GAIN_WIDTH)
+    ) u_slope_tree (
+        .rows  (slope_rows),
+        .sum   (slope_tree_sum),
+        .carry (slope_tree_carry)
+    );
 
     always_ff @(posedge value_clk) begin
-        gain_wide_7 <= 18'((26'($signed({base_gain_6, 8'd0})) + 26'(slope_product_6) + gain_rounding) >>> 8);
+        gain_sum_6       <= slope_tree_sum[25:8];
+        gain_carry_6     <= slope_tree_carry[25:8];
+        gain_low_carry_6 <= (9'(slope_tree_sum[7:0]) + 9'(slope_tree_carry[7:0])) >> 8;
+    end
+
+    always_ff @(posedge value_clk) begin
+        gain_wide_7 <= gain_sum_6 + gain_carry_6 + 18'(gain_low_carry_6);
     end
 
     always_ff @(posedge value_clk) begin
@@ -168,39 +243,100 @@ module coefficient_unit (
     // Coefficient c = g x, stages 9 to 11
     // =======================================================================
 
-    logic signed [15:0] gain_sample_i;
-    logic signed [15:0] gain_sample_q;
-    logic signed [23:0] partial_low_i;
-    logic signed [23:0] partial_low_q;
-    logic signed [23:0] partial_high_i;
-    logic signed [23:0] partial_high_q;
-    logic               negative_i;
-    logic               negative_q;
-    logic signed [31:0] product_rounding_i;
-    logic signed [31:0] product_rounding_q;
-    logic signed [16:0] rounded_10_i;
-    logic signed [16:0] rounded_10_q;
+    // Digits of g serve both products. Bits below the binary point leave
+    // only their carry at stage 9.
+    localparam int GAIN_DIGITS  = 8;
+    localparam int PRODUCT_ROWS = GAIN_DIGITS + 3;
 
-    assign gain_sample_i = sample_line[GAIN_STAGE][15:0];
-    assign gain_sample_q = sample_line[GAIN_STAGE][31:16];
+    // Inverted sign weights and the offset 16383
+    function automatic logic [31:0] product_offset();
+        logic [31:0] offset;
+        offset = 32'd16383;
+        for (int digit = 0; digit < GAIN_DIGITS; digit++) begin
+            offset = offset - (32'd1 << (17 + 2 * digit));
+        end
+        return offset;
+    endfunction
 
-    // Partial products by byte of x, with the sign of g x taken from the operands
-    always_ff @(posedge value_clk) begin
-        partial_low_i  <= gain_8 * $signed({1'b0, gain_sample_i[7:0]});
-        partial_low_q  <= gain_8 * $signed({1'b0, gain_sample_q[7:0]});
-        partial_high_i <= gain_8 * $signed(gain_sample_i[15:8]);
-        partial_high_q <= gain_8 * $signed(gain_sample_q[15:8]);
-        negative_i     <= (gain_8[15] ^ gain_sample_i[15]) & (gain_8 != 16'sd0) & (gain_sample_i != 16'sd0);
-        negative_q     <= (gain_8[15] ^ gain_sample_q[15]) & (gain_8 != 16'sd0) & (gain_sample_q != 16'sd0);
+    localparam logic [31:0] PRODUCT_CONSTANT = product_offset();
+
+    logic signed [15:0]                                 gain_sample_i;
+    logic signed [15:0]                                 gain_sample_q;
+    logic        [16:0]                                 gain_bits;
+    logic                                               negative_i;
+    logic                                               negative_q;
+    logic        [PRODUCT_ROWS-1:0][31:0]               product_rows_i;
+    logic        [PRODUCT_ROWS-1:0][31:0]               product_rows_q;
+    logic        [31:0]                                 product_tree_sum_i;
+    logic        [31:0]                                 product_tree_sum_q;
+    logic        [31:0]                                 product_tree_carry_i;
+    logic        [31:0]                                 product_tree_carry_q;
+    logic        [16:0]                                 product_sum_9_i;
+    logic        [16:0]                                 product_sum_9_q;
+    logic        [16:0]                                 product_carry_9_i;
+    logic        [16:0]                                 product_carry_9_q;
+    logic                                               product_low_carry_9_i;
+    logic                                               product_low_carry_9_q;
+    logic signed [16:0]                                 rounded_10_i;
+    logic signed [16:0]                                 rounded_10_q;
+
+    // Seven complements from stage 1 to stage 8
+    assign gain_sample_i = ~sample_line[GAIN_STAGE][15:0];
+    assign gain_sample_q = ~sample_line[GAIN_STAGE][31:16];
+    assign gain_bits     = {gain_8, 1'b0};
+
+    // Sign of g x taken from the operands, for the rounding offset
+    assign negative_i = (gain_8[15] ^ gain_sample_i[15]) & (gain_8 != 16'sd0) & (gain_sample_i != 16'sd0);
+    assign negative_q = (gain_8[15] ^ gain_sample_q[15]) & (gain_8 != 16'sd0) & (gain_sample_q != 16'sd0);
+
+    // Rounding offset 16384 for a positive product and 16383 for a negative one
+    always_comb begin
+        logic [2:0] select;
+        product_rows_i = '0;
+        product_rows_q = '0;
+        for (int digit = 0; digit < GAIN_DIGITS; digit++) begin
+            select                                    = booth_digit(gain_bits[2*digit +: 3]);
+            product_rows_i[digit]                     = 32'(booth_row(select, gain_sample_i)) << (2 * digit);
+            product_rows_q[digit]                     = 32'(booth_row(select, gain_sample_q)) << (2 * digit);
+            product_rows_i[GAIN_DIGITS][2*digit]      = select[2];
+            product_rows_q[GAIN_DIGITS][2*digit]      = select[2];
+        end
+        product_rows_i[GAIN_DIGITS+1]    = PRODUCT_CONSTANT;
+        product_rows_q[GAIN_DIGITS+1]    = PRODUCT_CONSTANT;
+        product_rows_i[GAIN_DIGITS+2]    = {31'd0, ~negative_i};
+        product_rows_q[GAIN_DIGITS+2]    = {31'd0, ~negative_q};
     end
 
-    // Round to nearest, ties away from zero
-    assign product_rounding_i = negative_i ? 32'sd16383 : 32'sd16384;
-    assign product_rounding_q = negative_q ? 32'sd16383 : 32'sd16384;
+    carry_save_tree #(
+        .ROWS  (PRODUCT_ROWS),
+        .WIDTH (32)
+    ) u_product_tree_i (
+        .rows  (product_rows_i),
+        .sum   (product_tree_sum_i),
+        .carry (product_tree_carry_i)
+    );
+
+    carry_save_tree #(
+        .ROWS  (PRODUCT_ROWS),
+        .WIDTH (32)
+    ) u_product_tree_q (
+        .rows  (product_rows_q),
+        .sum   (product_tree_sum_q),
+        .carry (product_tree_carry_q)
+    );
 
     always_ff @(posedge value_clk) begin
-        rounded_10_i <= 17'(((32'(partial_high_i) <<< 8) + 32'(partial_low_i) + product_rounding_i) >>> 15);
-        rounded_10_q <= 17'(((32'(partial_high_q) <<< 8) + 32'(partial_low_q) + product_rounding_q) >>> 15);
+        product_sum_9_i       <= product_tree_sum_i[31:15];
+        product_sum_9_q       <= product_tree_sum_q[31:15];
+        product_carry_9_i     <= product_tree_carry_i[31:15];
+        product_carry_9_q     <= product_tree_carry_q[31:15];
+        product_low_carry_9_i <= (16'(product_tree_sum_i[14:0]) + 16'(product_tree_carry_i[14:0])) >> 15;
+        product_low_carry_9_q <= (16'(product_tree_sum_q[14:0]) + 16'(product_tree_carry_q[14:0])) >> 15;
+    end
+
+    always_ff @(posedge value_clk) begin
+        rounded_10_i <= product_sum_9_i + product_carry_9_i + 17'(product_low_carry_9_i);
+        rounded_10_q <= product_sum_9_q + product_carry_9_q + 17'(product_low_carry_9_q);
     end
 
     // Only full-scale negative g and x can overflow, so only the upper clip is built

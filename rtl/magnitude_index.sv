@@ -26,19 +26,12 @@ module magnitude_index (
     return next;
   endfunction
 
-  logic signed [7:0]  high_i;
-  logic signed [8:0]  low_i;
-  logic signed [7:0]  high_q;
-  logic signed [8:0]  low_q;
-  logic [14:0]        high_square_i;
-  logic [15:0]        low_square_i;
-  logic signed [15:0] cross_i;
-  logic [14:0]        high_square_q;
-  logic [15:0]        low_square_q;
-  logic signed [15:0] cross_q;
-  logic [30:0]        square_i;
-  logic [30:0]        square_q;
-  logic [17:0]        scaled_sum;
+  logic [31:0]        square_tree_sum;
+  logic [31:0]        square_tree_carry;
+  logic [17:0]        square_sum_62;
+  logic [17:0]        square_carry_62;
+  logic               square_low_carry_62;
+  logic [17:0]        scaled_sum_63;
   logic [15:0]        radicand;
   logic               saturated_64;
   root_state_t        first_state;
@@ -53,35 +46,29 @@ module magnitude_index (
   logic [3:0]         radicand_66;
   logic               saturated_66;
 
-  // A square is 2^16 h^2 + 2^9 h l + l^2 for a signed upper byte h and an
-  // unsigned lower byte l, which keeps the first stage to 8 x 8 products.
-  assign high_i = sample_i[15:8];
-  assign low_i = {1'b0, sample_i[7:0]};
-  assign high_q = sample_q[15:8];
-  assign low_q = {1'b0, sample_q[7:0]};
+  square_sum u_square_sum (
+    .value_i (sample_i),
+    .value_q (sample_q),
+    .sum     (square_tree_sum),
+    .carry   (square_tree_carry)
+  );
 
-  // Byte products
+  // Carry-save sum of squares, the 14 dropped bits reduced to their carry
   always_ff @(posedge clk) begin
-    high_square_i <= 15'(high_i * high_i);
-    low_square_i <= sample_i[7:0] * sample_i[7:0];
-    cross_i <= 16'(high_i * low_i);
-    high_square_q <= 15'(high_q * high_q);
-    low_square_q <= sample_q[7:0] * sample_q[7:0];
-    cross_q <= 16'(high_q * low_q);
+    square_sum_62 <= square_tree_sum[31:14];
+    square_carry_62 <= square_tree_carry[31:14];
+    square_low_carry_62 <= (15'(square_tree_sum[13:0]) + 15'(square_tree_carry[13:0])) >> 14;
   end
 
-  // Squares
+  // Scaled sum
   always_ff @(posedge clk) begin
-    square_i <= 31'($signed({1'b0, high_square_i, low_square_i}) + (32'(cross_i) <<< 9));
-    square_q <= 31'($signed({1'b0, high_square_q, low_square_q}) + (32'(cross_q) <<< 9));
+    scaled_sum_63 <= square_sum_62 + square_carry_62 + 18'(square_low_carry_62);
   end
 
   // A scaled sum of 65536 or more gives an index above 255.
-  assign scaled_sum = 18'((32'(square_i) + 32'(square_q)) >> 14);
-
   always_ff @(posedge clk) begin
-    radicand <= scaled_sum[15:0];
-    saturated_64 <= |scaled_sum[17:16];
+    radicand <= scaled_sum_63[15:0];
+    saturated_64 <= |scaled_sum_63[17:16];
   end
 
   // Root digits 7 to 4

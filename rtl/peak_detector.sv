@@ -78,32 +78,31 @@ module peak_detector (
     // Squared magnitude
     // =======================================================================
 
-    logic signed [15:0] signed_i;
-    logic signed [15:0] signed_q;
-    logic signed [23:0] square_low_i;
-    logic signed [23:0] square_low_q;
-    logic signed [23:0] square_high_i;
-    logic signed [23:0] square_high_q;
-    logic signed [31:0] square_sum;
+    logic        [31:0] square_tree_sum;
+    logic        [31:0] square_tree_carry;
+    logic        [23:0] square_sum_1;
+    logic        [23:0] square_carry_1;
+    logic               square_low_carry_1;
     logic               eligible_1;
     logic               eligible_2;
 
-    assign signed_i = sample_i;
-    assign signed_q = sample_q;
+    square_sum u_square_sum (
+        .value_i (sample_i),
+        .value_q (sample_q),
+        .sum     (square_tree_sum),
+        .carry   (square_tree_carry)
+    );
 
-    // Each square as x times its low and high byte, stage 1
+    // Carry-save sum of squares, the eight dropped bits reduced to their carry, stage 1
     always_ff @(posedge magnitude_clk) begin
-        square_low_i  <= signed_i * $signed({1'b0, sample_i[7:0]});
-        square_low_q  <= signed_q * $signed({1'b0, sample_q[7:0]});
-        square_high_i <= signed_i * $signed(sample_i[15:8]);
-        square_high_q <= signed_q * $signed(sample_q[15:8]);
+        square_sum_1       <= square_tree_sum[31:8];
+        square_carry_1     <= square_tree_carry[31:8];
+        square_low_carry_1 <= (9'(square_tree_sum[7:0]) + 9'(square_tree_carry[7:0])) >> 8;
     end
 
     // Upper 24 bits of the sum of squares, stage 2
-    assign square_sum = (32'(square_high_i) <<< 8) + 32'(square_low_i) + (32'(square_high_q) <<< 8) + 32'(square_low_q);
-
     always_ff @(posedge magnitude_clk) begin
-        magnitude <= 24'(square_sum >>> 8);
+        magnitude <= square_sum_1 + square_carry_1 + 24'(square_low_carry_1);
     end
 
     always_ff @(posedge clk) begin

@@ -136,31 +136,80 @@ module pulse_generator (
     // Complex product, rounding and saturation
     // =======================================================================
 
-    logic signed [15:0] coefficient_i;
-    logic signed [15:0] coefficient_q;
-    logic signed [11:0] tap_i;
-    logic signed [11:0] tap_q;
-    logic signed [21:0] high_ii;
-    logic signed [21:0] high_qq;
-    logic signed [21:0] high_iq;
-    logic signed [21:0] high_qi;
-    logic signed [21:0] low_ii;
-    logic signed [21:0] low_qq;
-    logic signed [21:0] low_iq;
-    logic signed [21:0] low_qi;
-    logic signed [28:0] sum_i;
-    logic signed [28:0] sum_q;
-    logic signed [28:0] sum_rounding_i;
-    logic signed [28:0] sum_rounding_q;
-    logic signed [17:0] rounded_i;
-    logic signed [17:0] rounded_q;
-    logic        [15:0] pulse_register_i;
-    logic        [15:0] pulse_register_q;
+    // Radix-4 Booth digits of the coefficient, tap or twice the tap per row
+    localparam int DIGITS    = 8;
+    localparam int ROW_WIDTH = 14;
+    localparam int SUM_WIDTH = 29;
+    localparam int ROWS      = 2 * DIGITS + 3;
 
-    // Coefficient of the job whose first tap is arriving
+    typedef logic [SUM_WIDTH-1:0] row_t;
+
+    // One row, sign bit inverted so that rows need no sign extension
+    function automatic row_t booth_row(input logic negative, input logic one, input logic two,
+                                       input logic signed [11:0] tap, input int shift);
+        logic [ROW_WIDTH-1:0] multiple;
+        multiple = ({ROW_WIDTH{one}} & ROW_WIDTH'(tap)) | ({ROW_WIDTH{two}} & (ROW_WIDTH'(tap) << 1));
+        multiple = multiple ^ {ROW_WIDTH{negative}};
+        multiple[ROW_WIDTH-1] = ~multiple[ROW_WIDTH-1];
+        return row_t'(multiple) << shift;
+    endfunction
+
+    // Sum of the sign weights that the inverted sign bits leave out, two rows per digit
+    function automatic row_t sign_constant();
+        row_t constant;
+        constant = '0;
+        for (int digit = 0; digit < DIGITS; digit++) begin
+            constant = constant - (row_t'(2) << (ROW_WIDTH - 1 + 2 * digit));
+        end
+        return constant;
+    endfunction
+
+    localparam row_t SIGN_CONSTANT = sign_constant();
+
+    logic        [16:0]          coefficient_bits_i;
+    logic        [16:0]          coefficient_bits_q;
+    logic        [DIGITS-1:0]    negative_i;
+    logic        [DIGITS-1:0]    negative_q;
+    logic        [DIGITS-1:0]    one_i;
+    logic        [DIGITS-1:0]    one_q;
+    logic        [DIGITS-1:0]    two_i;
+    logic        [DIGITS-1:0]    two_q;
+    logic signed [11:0]          tap_i;
+    logic signed [11:0]          tap_q;
+    logic        [ROWS-1:0][SUM_WIDTH-1:0] rows_i;
+    logic        [ROWS-1:0][SUM_WIDTH-1:0] rows_q;
+    row_t                        tree_sum_i;
+    row_t                        tree_sum_q;
+    row_t                        tree_carry_i;
+    row_t                        tree_carry_q;
+    row_t                        pair_sum_i;
+    row_t                        pair_sum_q;
+    row_t                        pair_carry_i;
+    row_t                        pair_carry_q;
+    logic signed [28:0]          sum_i;
+    logic signed [28:0]          sum_q;
+    logic signed [28:0]          sum_rounding_i;
+    logic signed [28:0]          sum_rounding_q;
+    logic signed [17:0]          rounded_i;
+    logic signed [17:0]          rounded_q;
+    logic        [15:0]          pulse_register_i;
+    logic        [15:0]          pulse_register_q;
+
+    // Booth digits of the job's coefficient, recoded once as its first tap arrives
+    assign coefficient_bits_i = {held_coefficient_i, 1'b0};
+    assign coefficient_bits_q = {held_coefficient_q, 1'b0};
+
     always_ff @(posedge coefficient_clk) begin
-        coefficient_i <= held_coefficient_i;
-        coefficient_q <= held_coefficient_q;
+        for (int digit = 0; digit < DIGITS; digit++) begin
+            negative_i[digit] <= coefficient_bits_i[2*digit+2];
+            negative_q[digit] <= coefficient_bits_q[2*digit+2];
+            one_i[digit]      <= coefficient_bits_i[2*digit+1] ^ coefficient_bits_i[2*digit];
+            one_q[digit]      <= coefficient_bits_q[2*digit+1] ^ coefficient_bits_q[2*digit];
+            two_i[digit]      <= (coefficient_bits_i[2*digit+2] & ~coefficient_bits_i[2*digit+1] & ~coefficient_bits_i[2*digit])
+                               | (~coefficient_bits_i[2*digit+2] & coefficient_bits_i[2*digit+1] & coefficient_bits_i[2*digit]);
+            two_q[digit]      <= (coefficient_bits_q[2*digit+2] & ~coefficient_bits_q[2*digit+1] & ~coefficient_bits_q[2*digit])
+                               | (~coefficient_bits_q[2*digit+2] & coefficient_bits_q[2*digit+1] & coefficient_bits_q[2*digit]);
+        end
     end
 
     // Read data is taken only in the cycle after a read
@@ -169,22 +218,55 @@ module pulse_generator (
         tap_q <= data_valid ? read_data[27:16] : 12'd0;
     end
 
-    // Partial products by the upper and lower six bits of each tap
-    always_ff @(posedge pipeline_clk) begin
-        high_ii <= coefficient_i * $signed(tap_i[11:6]);
-        high_qq <= coefficient_q * $signed(tap_q[11:6]);
-        high_iq <= coefficient_i * $signed(tap_q[11:6]);
-        high_qi <= coefficient_q * $signed(tap_i[11:6]);
-        low_ii  <= coefficient_i * $signed({1'b0, tap_i[5:0]});
-        low_qq  <= coefficient_q * $signed({1'b0, tap_q[5:0]});
-        low_iq  <= coefficient_i * $signed({1'b0, tap_q[5:0]});
-        low_qi  <= coefficient_q * $signed({1'b0, tap_i[5:0]});
+    // Rows of ci ti - cq tq and ci tq + cq ti. A negated digit adds its one
+    // in a sparse row of its own.
+    always_comb begin
+        rows_i = '0;
+        rows_q = '0;
+        for (int digit = 0; digit < DIGITS; digit++) begin
+            rows_i[2*digit]                      = booth_row(negative_i[digit], one_i[digit], two_i[digit], tap_i, 2 * digit);
+            rows_i[2*digit+1]                    = booth_row(~negative_q[digit], one_q[digit], two_q[digit], tap_q, 2 * digit);
+            rows_i[2*DIGITS][2*digit]            = negative_i[digit];
+            rows_i[2*DIGITS+1][2*digit]          = ~negative_q[digit];
+            rows_q[2*digit]                      = booth_row(negative_i[digit], one_i[digit], two_i[digit], tap_q, 2 * digit);
+            rows_q[2*digit+1]                    = booth_row(negative_q[digit], one_q[digit], two_q[digit], tap_i, 2 * digit);
+            rows_q[2*DIGITS][2*digit]            = negative_i[digit];
+            rows_q[2*DIGITS+1][2*digit]          = negative_q[digit];
+        end
+        rows_i[2*DIGITS+2] = SIGN_CONSTANT;
+        rows_q[2*DIGITS+2] = SIGN_CONSTANT;
     end
 
-    // ci hi - cq hq and ci hq + cq hi at full width
+    carry_save_tree #(
+        .ROWS  (ROWS),
+        .WIDTH (SUM_WIDTH)
+    ) u_tree_i (
+        .rows  (rows_i),
+        .sum   (tree_sum_i),
+        .carry (tree_carry_i)
+    );
+
+    carry_save_tree #(
+        .ROWS  (ROWS),
+        .WIDTH (SUM_WIDTH)
+    ) u_tree_q (
+        .rows  (rows_q),
+        .sum   (tree_sum_q),
+        .carry (tree_carry_q)
+    );
+
+    // Carry-save pairs
     always_ff @(posedge pipeline_clk) begin
-        sum_i <= ((29'(high_ii) - 29'(high_qq)) <<< 6) + 29'(low_ii) - 29'(low_qq);
-        sum_q <= ((29'(high_iq) + 29'(high_qi)) <<< 6) + 29'(low_iq) + 29'(low_qi);
+        pair_sum_i   <= tree_sum_i;
+        pair_sum_q   <= tree_sum_q;
+        pair_carry_i <= tree_carry_i;
+        pair_carry_q <= tree_carry_q;
+    end
+
+    // Final adders
+    always_ff @(posedge pipeline_clk) begin
+        sum_i <= pair_sum_i + pair_carry_i;
+        sum_q <= pair_sum_q + pair_carry_q;
     end
 
     // Round to nearest, ties away from zero
