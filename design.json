@@ -18,7 +18,8 @@
     "rtl/delay_line.sv",
     "rtl/crest_factor_reducer.sv",
     "rtl/magnitude_index.sv",
-    "rtl/pipelined_multiplier.sv",
+    "rtl/booth_tree.sv",
+    "rtl/complex_multiplier.sv",
     "rtl/predistorter.sv",
     "rtl/output_stage.sv",
     "rtl/cfg_bridge.sv",

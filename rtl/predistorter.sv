@@ -38,20 +38,21 @@ module predistorter (
   endfunction
 
   // Flags and the delayed sample are indexed by the stage that holds them.
-  logic [73:62]                        valid;
-  logic [73:62]                        mute;
-  logic [68:62]                        bypass;
-  logic [69:62][31:0]                  delayed_sample;
-  logic [7:0]                          index;
-  logic [NUM_TAPS-1:0][1:0][1:0][31:0] product;
-  logic [NUM_TAPS-1:0][32:0]           tap_i;
-  logic [NUM_TAPS-1:0][32:0]           tap_q;
-  logic signed [32:0]                  tail_i;
-  logic signed [32:0]                  tail_q;
-  logic signed [33:0]                  partial_i;
-  logic signed [33:0]                  partial_q;
-  logic signed [33:0]                  sum_i;
-  logic signed [33:0]                  sum_q;
+  logic [73:62]              valid;
+  logic [73:62]              mute;
+  logic [68:62]              bypass;
+  logic [69:62][31:0]        delayed_sample;
+  logic [7:0]                index;
+  logic signed [16:0]        sample_sum;
+  logic signed [16:0]        sample_difference;
+  logic [NUM_TAPS-1:0][32:0] tap_i;
+  logic [NUM_TAPS-1:0][32:0] tap_q;
+  logic signed [32:0]        tail_i;
+  logic signed [32:0]        tail_q;
+  logic signed [33:0]        partial_i;
+  logic signed [33:0]        partial_q;
+  logic signed [33:0]        sum_i;
+  logic signed [33:0]        sum_q;
 
   // Clock gates
   // A sample that is not valid and unmuted arrives as zero, so each bank
@@ -123,6 +124,12 @@ module predistorter (
     delayed_sample <= {delayed_sample[68:62], cancelled_q, cancelled_i};
   end
 
+  // Sample sum and difference, shared by the taps
+  always_ff @(posedge sample_clk) begin
+    sample_sum <= 17'($signed(delayed_sample[68][15:0])) + 17'($signed(delayed_sample[68][31:16]));
+    sample_difference <= 17'($signed(delayed_sample[68][31:16])) - 17'($signed(delayed_sample[68][15:0]));
+  end
+
   // Table index
   magnitude_index u_magnitude_index (
     .clk      (index_clk),
@@ -138,14 +145,22 @@ module predistorter (
 
   // Gains and tap products
   for (genvar tap = 0; tap < NUM_TAPS; tap++) begin : g_tap
-    logic [31:0] gain;
-    logic        product_clk;
+    logic [31:0]        gain;
+    logic signed [16:0] gain_sum;
+    logic signed [31:0] product_i;
+    logic signed [32:0] product_q;
+    logic               product_clk;
 
+    // The gain sum is taken from the RAM read data ahead of the register,
+    // which leaves the multiplier's first stage one add shorter.
     always_ff @(posedge sample_clk) begin
-      if (bypass[68])
+      if (bypass[68]) begin
         gain <= (tap == 0) ? UNIT_GAIN : '0;
-      else
+        gain_sum <= (tap == 0) ? 17'(UNIT_GAIN[15:0]) : '0;
+      end else begin
         gain <= gain_read_data[32*tap +: 32];
+        gain_sum <= 17'($signed(gain_read_data[32*tap +: 16])) + 17'($signed(gain_read_data[32*tap + 16 +: 16]));
+      end
     end
 
     clock_gate u_product_gate (
@@ -155,20 +170,20 @@ module predistorter (
       .gated_clk   (product_clk)
     );
 
-    // Component 0 is I and component 1 is Q.
-    for (genvar g = 0; g < 2; g++) begin : g_gain
-      for (genvar s = 0; s < 2; s++) begin : g_sample
-        pipelined_multiplier u_multiplier (
-          .clk       (product_clk),
-          .operand_a (gain[16*g +: 16]),
-          .operand_b (delayed_sample[69][16*s +: 16]),
-          .product   (product[tap][g][s])
-        );
-      end
-    end
+    complex_multiplier u_multiplier (
+      .clk               (product_clk),
+      .gain_i            (gain[15:0]),
+      .gain_q            (gain[31:16]),
+      .gain_sum          (gain_sum),
+      .sample_i          (delayed_sample[69][15:0]),
+      .sample_sum        (sample_sum),
+      .sample_difference (sample_difference),
+      .product_i         (product_i),
+      .product_q         (product_q)
+    );
 
-    assign tap_i[tap] = 33'($signed(product[tap][0][0])) - 33'($signed(product[tap][1][1]));
-    assign tap_q[tap] = 33'($signed(product[tap][0][1])) + 33'($signed(product[tap][1][0]));
+    assign tap_i[tap] = 33'(product_i);
+    assign tap_q[tap] = product_q;
   end
 
   // Tap sum in transposed form. The tail and partial registers carry the two

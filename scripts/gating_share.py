@@ -40,7 +40,7 @@ UNITS = (
     ("u_delay_line",               CFR + r"u_delay_line\.",                             93),
     ("u_pulse_canceller",          CFR + r"u_pulse_canceller\.",                        92),
     ("u_magnitude_index",          r"u_predistorter\.u_magnitude_index\.",              99),
-    ("u_predistorter multipliers", r"u_predistorter\.g_tap\[\d+\]\.g_gain\[\d+\]\.g_sample\[\d+\]\.u_multiplier\.", 99),
+    ("u_predistorter multipliers", r"u_predistorter\.g_tap\[\d+\]\.u_multiplier\.",     99),
     ("u_predistorter",             r"u_predistorter\.",                                 99),
     ("u_output_stage",             r"u_output_stage\.",                                 93),
 )
