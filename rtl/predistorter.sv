@@ -41,8 +41,9 @@ module predistorter (
   logic [73:62]              valid;
   logic [73:62]              mute;
   logic [68:62]              bypass;
-  logic [69:62][31:0]        delayed_sample;
+  logic [68:62][31:0]        delayed_sample;
   logic [7:0]                index;
+  logic signed [15:0]        sample_i;
   logic signed [16:0]        sample_sum;
   logic signed [16:0]        sample_difference;
   logic [NUM_TAPS-1:0][32:0] tap_i;
@@ -121,11 +122,12 @@ module predistorter (
 
   // Sample delay to the multipliers
   always_ff @(posedge sample_clk) begin
-    delayed_sample <= {delayed_sample[68:62], cancelled_q, cancelled_i};
+    delayed_sample <= {delayed_sample[67:62], cancelled_q, cancelled_i};
   end
 
-  // Sample sum and difference, shared by the taps
+  // Stage 69 sample terms, shared by the taps
   always_ff @(posedge sample_clk) begin
+    sample_i <= delayed_sample[68][15:0];
     sample_sum <= 17'($signed(delayed_sample[68][15:0])) + 17'($signed(delayed_sample[68][31:16]));
     sample_difference <= 17'($signed(delayed_sample[68][31:16])) - 17'($signed(delayed_sample[68][15:0]));
   end
@@ -175,7 +177,7 @@ module predistorter (
       .gain_i            (gain[15:0]),
       .gain_q            (gain[31:16]),
       .gain_sum          (gain_sum),
-      .sample_i          (delayed_sample[69][15:0]),
+      .sample_i          (sample_i),
       .sample_sum        (sample_sum),
       .sample_difference (sample_difference),
       .product_i         (product_i),
