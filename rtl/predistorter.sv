@@ -153,8 +153,8 @@ module predistorter (
     logic signed [32:0] product_q;
     logic               product_clk;
 
-    // The gain sum is taken from the RAM read data ahead of the register,
-    // which leaves the multiplier's first stage one add shorter.
+    // The gain sum is added behind the RAM read data, ahead of the register,
+    // because the multiplier's first stage has no time left for it.
     always_ff @(posedge sample_clk) begin
       if (bypass[68]) begin
         gain <= (tap == 0) ? UNIT_GAIN : '0;
@@ -190,7 +190,7 @@ module predistorter (
 
   // Tap sum in transposed form. The tail and partial registers carry the two
   // earlier samples' products forward, so that acc[n] = P0[n] + P1[n-1] +
-  // P2[n-2] takes three-input adds only.
+  // P2[n-2] takes two-input adds only.
   always_ff @(posedge sum_clk) begin
     tail_i <= tap_i[2];
     tail_q <= tap_q[2];
