@@ -13,7 +13,11 @@ import odb
 # Targets
 # ---------------------------------------------------------------------------
 
-UTILIZATION = (0.51, 0.55)
+# The outline was sized for 53% at the first synthesis and frozen with the
+# RTL. A later change that shrinks the cells leaves the outline as it is, so
+# only the upper bound applies to the synthesis of today's RTL.
+FROZEN_CORE = (2.160, 2.160, 200.880, 101.520)
+UTILIZATION_MAX = 0.55
 PLACED_UTILIZATION_MAX = 0.68
 ASPECT = (1.98, 2.02)
 SECTION_SHARES = (("west", 0.20), ("middle", 0.35), ("east", 0.45))
@@ -101,9 +105,13 @@ def check_outline(block, synthesized):
     synth_cells = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() / scale
                       for inst in synthesized.getInsts() if not is_macro(inst))
     start = (synth_cells + macro_area) / core_area
-    report("utilization", UTILIZATION[0] <= start <= UTILIZATION[1],
+    frozen = all(abs(value - limit) < 0.001 for value, limit in zip(core, FROZEN_CORE))
+    report("frozen outline", frozen,
+           f"core {core[0]:.3f} {core[1]:.3f} {core[2]:.3f} {core[3]:.3f} um, frozen "
+           + " ".join(f"{value:.3f}" for value in FROZEN_CORE))
+    report("utilization", start <= UTILIZATION_MAX,
            f"{100 * start:.1f}% at synthesis ({synth_cells:.0f} um2 cells, {macro_area:.0f} um2 macros, "
-           f"core {core_area:.0f} um2), target {100 * UTILIZATION[0]:.0f} to {100 * UTILIZATION[1]:.0f}%")
+           f"core {core_area:.0f} um2), at most {100 * UTILIZATION_MAX:.0f}%")
 
     placed_cells = sum(area(box(block, inst.getBBox())) for inst in block.getInsts()
                        if not is_macro(inst) and not is_filler(inst))
