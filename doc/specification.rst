@@ -596,11 +596,58 @@ Total                                   61,946  52,000    1.19
 
 A generator costs 6,193 cells, so three, four and five generators give about
 62,000, 68,000 and 74,000 cells. Three is nearest to the estimate and was
-chosen. Every multiplier is built from registered partial products of at most
-16 x 8 bits, which trial synthesis needed for 889 ps at SS, and this is most
-of the excess in the predistorter and the coefficient unit.
+chosen. Every multiplier was then built from registered partial products of
+at most 16 x 8 bits, which trial synthesis needed for 889 ps at SS, and this
+was most of the excess in the predistorter and the coefficient unit.
 
-7.2 Outline
+7.2 Multipliers
+---------------
+
+The multipliers were rebuilt after the freeze in the same pipeline stages,
+each in the form that gave the fewest cells with its path inside the clock
+at the flow's synthesis, as recorded in the Multiplier Study run record. Partial
+products are summed in carry-save form, and a registered carry-save pair
+takes the place of the registered partial products, so the final adder sits
+alone in the next stage. The forms are given in the following table.
+
+=======================  ===============================================  ==========================
+Unit                     Product                                          Form
+=======================  ===============================================  ==========================
+Predistorter             G y, complex, 16 x 16 bits, three taps           three real products,
+                                                                          c(a+b), a(d-c), b(c+d),
+                                                                          radix-4 Booth rows
+Pulse generator          c h, complex, 16 x 12 bits                       radix-4 Booth digits of c,
+                                                                          recoded once per job
+Coefficient unit         slope x fraction, and g x                        radix-4 Booth rows, the
+                                                                          rounding offset in the tree
+Detector, gain index     xi^2 + xq^2                                      squarer rows, each cross
+                                                                          product counted once
+=======================  ===============================================  ==========================
+
+In the predistorter the sample's sum and difference are made once at stage
+69 and shared by the three taps, and each tap's gain sum is added behind
+the RAM read data ahead of the gain register. The cells of each unit at the
+flow's synthesis are given in the following table.
+
+======================================  ======  ========  =====
+Unit                                    Cells   Estimate  Ratio
+======================================  ======  ========  =====
+Pulse generators (3) and canceller      12,182  13,500    0.90
+Predistorter                            20,009  22,000    0.91
+Detector, selector and dispatch          4,188   6,000    0.70
+Coefficient unit                         4,794   4,500    1.07
+Register port and control                2,418   1,500    1.61
+Total                                   43,591  52,000    0.84
+======================================  ======  ========  =====
+
+The register port and control stays above its estimate. Its 657
+flip-flops, 378 of them with an inverter because the kit's scan flip-flop
+has only an inverting output, take 43% of its cells, and the clock-domain
+handshake holds a request three times and its read data twice, as the
+register port's reset rules require. The main-path delay line (838 cells) is
+counted here, as in the plan.
+
+7.3 Outline
 -----------
 
 The outline is sized for 53% utilization of standard cells and macros over
@@ -619,7 +666,7 @@ Core         198.72       99.36       19,745
 Utilization is 52.8% at synthesis and 57.2% after placement with scan
 flip-flops and repair.
 
-7.3 Macro placement
+7.4 Macro placement
 -------------------
 
 The macros are 42 um tall (the delay RAM 28 um), and two facing each other
@@ -639,7 +686,7 @@ and south, and the three gain RAMs alternating north and south. The sample
 input pins sit at the middle of the west edge, the output pins at the middle
 of the east edge, and the north pins in the gaps between the north macros.
 
-7.4 Power grid
+7.5 Power grid
 --------------
 
 The grid has M1 and M2 rails, M5 and M6 straps over the logic, denser M5
@@ -768,4 +815,9 @@ Commit     Change                                      Reason
            bank, held open for 74 cycles after each    gating throughout: data-path
            clk_core reset (section 6.4)                registers clocked every cycle
                                                        in idle periods
+7996d9f,   Multipliers of every unit as Booth or       synthesis report: the block
+818d040,   squarer rows in a carry-save tree, and      had 63,213 cells against the
+784d222    the predistorter's complex products as      estimate of 52,000, most of
+           three real products, in the same            the excess in the multipliers
+           stages (section 7.2)
 =========  ==========================================  ==============================
