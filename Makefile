@@ -30,8 +30,9 @@ ORFS_BASE   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SYNTH  = $(ORFS_BASE) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 ORFS        = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts grt route finish signoff views check-views own-checks
+.PHONY: all synth floorplan place cts grt route finish signoff views check-views handoff own-checks
 .PHONY: picture place-report unit-cells outline check-floorplan power-windows clean
+.PHONY: saturate-enumeration gating-equivalence-long
 all: finish
 
 # ---------------------------------------------------------------------------
@@ -111,11 +112,13 @@ finish: route
 # Sign-off
 # ---------------------------------------------------------------------------
 
-# The whole build to GDS, the sign-off command and the project's own checks.
-# SIGNOFF_FLAGS=--record renews runs/signoff.csv.
+# The whole build to GDS and its views, the sign-off command and the
+# project's own checks. The views come first, because the sign-off run
+# compares them with the committed ones. SIGNOFF_FLAGS=--record renews
+# runs/signoff.csv.
 SIGNOFF_FLAGS ?=
 
-signoff: finish
+signoff: views
 	signoff run signoff/glarus_cfr.toml -j $(NUM_CORES) $(SIGNOFF_FLAGS) --out $(BUILD)/signoff/glarus_cfr
 	$(MAKE) --no-print-directory own-checks
 
@@ -129,12 +132,14 @@ VIEW_SCRIPT := DATABASE=$(VIEWS)/final.odb GDS=$(VIEWS)/final.gds VIEWS_DIR=$(HA
                WORK_DIR=$(VIEW_WORK) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
                openroad -no_init -no_splash -threads 4 -exit scripts/write_views.tcl
 
-# Layout views, then the SPEF and the func-mode Liberty of each corner, the SDC
-# of each mode with its budgets resolved on the SS SPEF, and the shift-mode
-# Liberty at SS and FF, each in a session of its own
+# Layout views and the scan chains, then the SPEF and the func-mode Liberty of
+# each corner, the SDC of each mode with its budgets resolved on the SS SPEF,
+# and the shift-mode Liberty at SS and FF, each in a session of its own
 views: finish
 	rm -rf $(HANDOFF) $(VIEW_WORK)
 	$(VIEW_SCRIPT)
+	DATABASE=$(VIEWS)/final.odb SCAN_CHAINS=$(HANDOFF)/glarus_cfr_scan.txt \
+	  openroad -no_init -no_splash -threads 4 -exit scripts/write_scan_chains.tcl
 	CORNER=SS $(VIEW_SCRIPT)
 	CORNER=SS VIEW=sdc MODE=func $(VIEW_SCRIPT)
 	CORNER=SS VIEW=sdc MODE=shift $(VIEW_SCRIPT)
@@ -142,6 +147,23 @@ views: finish
 	CORNER=FF $(VIEW_SCRIPT)
 	CORNER=SS MODE=shift $(VIEW_SCRIPT)
 	CORNER=FF MODE=shift $(VIEW_SCRIPT)
+
+# Committed views
+# The release commits these views from views/, and the sign-off run holds
+# them equal to the build's. The GDS and SPEF stay build products, so their
+# sizes and dateless checksums are printed for the release note.
+COMMITTED_VIEWS := glarus_cfr.lef glarus_cfr.sdc glarus_cfr_shift.sdc glarus_cfr_ss.lib glarus_cfr_tt.lib \
+                   glarus_cfr_ff.lib glarus_cfr_shift_ss.lib glarus_cfr_shift_ff.lib glarus_cfr_scan.txt
+
+handoff:
+	@for view in $(COMMITTED_VIEWS); do \
+	  [ -s $(HANDOFF)/$$view ] || { echo "handoff: $(HANDOFF)/$$view is missing, run make views"; exit 1; }; \
+	done
+	rm -rf views
+	mkdir views
+	cp $(addprefix $(HANDOFF)/,$(COMMITTED_VIEWS)) views/
+	python3 scripts/view_digest.py $(addprefix $(HANDOFF)/,glarus_cfr.gds glarus_cfr_max.spef \
+	  glarus_cfr_nom.spef glarus_cfr_min.spef)
 
 # The views read back in fresh sessions, the models against the netlist and
 # the SDC files against the project's. The GDS is read by klayout.db, which
@@ -300,3 +322,19 @@ gating-share: $(OWN_NETLIST)
 gating-equivalence:
 	FLOW_HOME=$(FLOW_HOME) GATING_EQUIVALENCE_DIR=$(abspath $(BUILD))/gating_equivalence \
 	  scripts/gating_equivalence.sh
+
+# ---------------------------------------------------------------------------
+# Release checks
+# ---------------------------------------------------------------------------
+
+# Run for a release and recorded in its run record, not by own-checks.
+# Mutant 22 of the sign-off draw, against every rounded predistorter sum
+saturate-enumeration:
+	python3 scripts/saturate_enumeration.py --work $(BUILD)/saturate_enumeration
+
+# The gating equivalence over 36 seeds of a million clk_core cycles each
+GATING_LONG_SEEDS := $(shell seq -s ' ' 1 36)
+
+gating-equivalence-long:
+	FLOW_HOME=$(FLOW_HOME) GATING_EQUIVALENCE_DIR=$(abspath $(BUILD))/gating_equivalence_long \
+	  GATING_SEEDS="$(GATING_LONG_SEEDS)" GATING_CYCLES=1000000 scripts/gating_equivalence.sh

@@ -33,7 +33,12 @@ VDD, VSS                                    core   M7
 
 The block contains seven fakeram7_256x32 and one fakeregfile_64x64 macros.
 The hand-off views are built by ``make views`` from the routed database. They
-are listed in the following table.
+are listed in the following table. A release commits the LEF, the two SDC
+files, the five timing models and the scan chain description in the
+repository's ``views/`` folder, copied from its build by ``make handoff``,
+and the sign-off run holds each of them equal to the view just built. The
+GDS, netlist and SPEF files are not committed and are identified by the size
+and dateless checksum that ``make handoff`` prints for the GDS and SPEF.
 
 ============================  ================================================
 View                          Content
@@ -51,6 +56,7 @@ View                          Content
 ``glarus_cfr_ff.lib``         func-mode timing model at FF
 ``glarus_cfr_shift_ss.lib``   shift-mode timing model at SS
 ``glarus_cfr_shift_ff.lib``   shift-mode timing model at FF
+``glarus_cfr_scan.txt``       scan chains, their clocks, polarity and order
 ============================  ================================================
 
 Each timing model is written by write_timing_model in a session of its own
@@ -226,6 +232,31 @@ Chains                               Clock     Flip-flops  Polarity
 2, 4, 7, 9, 12, 14                   clk_core  334         non-inverting
 15                                   clk_cfg   140         non-inverting
 ===================================  ========  ==========  =============
+
+``glarus_cfr_scan.txt`` describes every chain for pattern generation. It is
+written by ``scripts/write_scan_chains.tcl`` from the routed database, which
+it traces back from each ``scan_out[k]`` through the scan flip-flops' QN and
+SI pins and any buffers or inverters to ``scan_in[k]``. Lines beginning with
+``#`` are comments, and the file's header repeats the format. Each chain has
+one chain line, followed by one cell line for each flip-flop in shift order,
+position 1 next to ``scan_in[k]``. The fields of both lines are given in the
+following table.
+
+==========  ======================================================================
+Line        Fields, separated by spaces
+==========  ======================================================================
+chain       ``chain``, chain number, scan input, scan output, clock pin, active
+            edge (``rise`` or ``fall``), flip-flops, inversions from scan input to
+            scan output
+cell        ``cell``, chain number, position, inversions from the scan input to
+            the flip-flop's SI pin, instance name as in the netlist view
+==========  ======================================================================
+
+A flip-flop holds the bit driven at ``scan_in[k]`` when its inversion count is
+even and the complement when it is odd, and a bit reaches ``scan_out[k]``
+complemented when the chain's count is odd. The chains of the fifth routed
+build hold no inverter between flip-flops, so every count equals the number
+of SDFH cells passed.
 
 The SoC chains the instances by connecting ``scan_out[k]`` of one instance to
 ``scan_in[k]`` of the next, so that every SoC chain stays in one clock domain.

@@ -11,7 +11,9 @@ Glarus-CFR Release 1.0
 
 Release 1.0 is the clock-gated Glarus-CFR block as rebuilt from a clean
 checkout in the fifth routed build, with ``NUM_PULSE_GEN`` = 3, in the frozen
-203.04 x 103.68 um outline. It is the commit tagged ``v1.0``.
+203.04 x 103.68 um outline. It is commit 5ee1b4f of the repository, and a
+checkout of that commit rebuilds it. The release is named by its commit
+alone, because the repository carries no tag for it.
 
 The block is not signed off. The sign-off command ends ``SIGNOFF OPEN``
 on this design, because its mutants check catches 24 of 30 mutants against a
@@ -54,6 +56,21 @@ SDC                             ``glarus_cfr.sdc`` (func),
                                 ``glarus_cfr_shift.sdc`` (shift)
 Liberty                         func at SS, TT and FF, shift at SS and FF
 ==============================  ==============================================
+
+The GDS and SPEF files of the release run are identified by the sizes and
+checksums given in the following table. Each checksum is the SHA-256 of the
+file with its dates left out (the BGNLIB and BGNSTR dates of the GDS, the
+``*DATE`` line of the SPEF), as printed by ``scripts/view_digest.py``
+(Release checks of release 1.0). The three SPEF files are equal.
+
+========================  ============  =================================================================
+File                      Bytes         SHA-256 without dates
+========================  ============  =================================================================
+``glarus_cfr.gds``        100,476,812   ebf4d1dc4cc949cce0db6bdaf01d2af48f1732a565baf78899bfcf71f7a0a930
+``glarus_cfr_max.spef``   97,581,764    2767474581e8e0f49a07476ae7cfe9ec181d6d5530c3ca4b1f1eb0fd441f8a25
+``glarus_cfr_nom.spef``   97,581,764    2767474581e8e0f49a07476ae7cfe9ec181d6d5530c3ca4b1f1eb0fd441f8a25
+``glarus_cfr_min.spef``   97,581,764    2767474581e8e0f49a07476ae7cfe9ec181d6d5530c3ca4b1f1eb0fd441f8a25
+========================  ============  =================================================================
 
 The Glarus-CFR Integration Notes give the pins, the grid and its IR-drop
 shares, the clocks and their insertion delay per corner, the reset sequence,
@@ -99,14 +116,16 @@ RAMs have a typical-only Liberty view.
 4. Release run
 ==============
 
-``make signoff`` in a fresh clone of the commit tagged ``v1.0``, with an
+``make signoff`` in a fresh clone checked out at commit 5ee1b4f, with an
 empty build folder, ended ``SIGNOFF OPEN`` with 29 checks passed and the
 mutants item open. The record check found all 22 main figures equal to
 ``runs/signoff.csv``, and the placed, clock-tree and routed databases equal
 those of the fifth routed build. The project's own checks passed.
 ``signoff run --release`` on the same build ended ``SIGNOFF FAIL`` on the
 mutants item alone, and all nine faults, the six release ones among them,
-were caught. ``make check-views`` passed on the views of that build.
+were caught. ``make check-views`` passed on the views of that build. Its
+final GDS equals that of the fifth routed build record by record with the
+dates left out (9,132,440 records, Release checks of release 1.0).
 
 5. Known weaknesses and listed misses
 =====================================
@@ -117,8 +136,10 @@ The following items are open in this release.
   hold a clock-gate enable open, 11 shortens the post-reset flush, 18 holds
   the delay RAM's write enable, 21 holds one generator's tap flag and 22
   sets a bit of a compare that cannot move. None changes a port value. The
-  own check ``gating-equivalence`` stands in for the enable mutants. The
-  exhaustive check of mutant 22 was made once outside the repository.
+  own check ``gating-equivalence`` stands in for the enable mutants.
+  ``scripts/saturate_enumeration.py`` shows on this release's RTL that
+  mutant 22 changes the result for none of the 2^20 rounded sums (Release
+  checks of release 1.0).
 * Release bars: ``signoff run --release`` cannot pass while the mutants item
   is open.
 * Timing models: the Liberty models carry no OCV, and their early
@@ -137,8 +158,14 @@ The following items are open in this release.
   margin in the block. The tree builder's dummy load cells are kept.
 * Clock gates: the RTL's wrapper names ICGx1 and the flow swaps it for ICGx3,
   so the netlist and the RTL differ in gate size (equivalence passes). The
-  port-level equality of the gated and ungated RTL over 36 million cycles was
-  a one-off comparison outside the repository.
+  gating equivalence was run on this release over 36 seeds of a million
+  cycles (Release checks of release 1.0). 35 seeds gave equal ports. Seed 22
+  differed, because the check's open-gate reference holds the register
+  bridge's hold gate open although that gate is the only load enable of the
+  request bundle, and with that gate kept the seed gave equal ports. The
+  committed reference still holds it open, so the check can fail on a seed
+  in which both resets meet a transfer in flight. The earlier comparison
+  with the ungated RTL of commit 4fe9951 was not repeated.
 * Review: the clock gates on every data-path bank were added after the last
   review of the design and have not been reviewed independently.
 * Sign-off configuration: a tightened ``[limits] ir_drop_pct`` is refused

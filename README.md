@@ -65,7 +65,7 @@ enable mutants. The project's own checks passed on the same database.
 Everything else that the requirements and the review ask for is met, and the
 figures above are recorded in `runs/signoff.csv`.
 
-Release 1.0 is the commit tagged `v1.0` (5ee1b4f), and its note,
+Release 1.0 is commit 5ee1b4f, and its note,
 `doc/release_1.0.rst`, lists what is delivered, the figures and every known
 weakness and listed miss. It is released without sign-off. Its release run,
 `make signoff` in a fresh clone with an empty build folder, ended
@@ -74,7 +74,13 @@ figures equal to `runs/signoff.csv`) and the mutants item open, and the own
 checks passed. Its placed, clock-tree and routed databases equal the fifth
 build's. `signoff run --release` on that build ended `SIGNOFF FAIL` on the
 mutants item alone, with all nine faults caught, and `make check-views`
-passed on its views ([release_run](runs/release_run.rst)).
+passed on its views ([release_run](runs/release_run.rst)). The checks
+that its note once called one-off, the enumeration of mutant 22, the gating
+equivalence over 36 million cycles and the GDS record comparison, are
+scripts now and were run on it. One of the 36 seeds of the gating run
+differs, through a fault of the check's open-gate reference rather than of
+the RTL ([release_checks](runs/release_checks.rst)). Releases are named by their commit, because the repository carries no
+tags.
 
 The RTL is frozen at commit 39d4565 (`doc/specification.rst`, section 9),
 with two changes since, listed there with their reasons: two flip-flops that
@@ -91,9 +97,17 @@ drop is analysed fed only where the SoC's M8 straps cross those pins, in the
 positions given in `doc/integration.rst`, which also gives the split of the
 3% limit between the SoC (0.75%) and the block (2.25%). `make views` writes
 the hand-off views: GDS, LEF, netlist, SPEF, the func SDC with Liberty at SS,
-TT and FF, and the shift SDC with Liberty at SS and FF. `make check-views`
-reads them back: on the fifth build the LEF, GDS, SDC and models pass
-(integration notes, section 6).
+TT and FF, the shift SDC with Liberty at SS and FF, and the scan chain
+description. `make check-views` reads them back: on the fifth build the LEF,
+GDS, SDC and models pass (integration notes, section 6).
+
+A release commits the views that the SoC integrates in `views/`: the LEF,
+both SDC files, the five Liberty models and the scan chain description.
+`make handoff` copies them there from the build and prints the size and
+dateless checksum of the GDS and SPEF files, which stay build products, for
+the release note. The sign-off run holds every committed view equal to the
+one just built, so `make signoff` writes the views first, and its `rebuilt`
+check fails until `views/` holds the views of the build being signed off.
 
 ## Tools
 
@@ -137,11 +151,13 @@ minutes is not met, because synthesis and placement alone exceed it.
     make cts route finish   # clock trees, chains along the tree, routing, GDS
     make signoff        # the sign-off command and the project's own checks
     make views          # hand-off views from the routed database
+    make handoff        # committed views into views/, GDS and SPEF checksums
     make check-views    # the views read back and compared with the netlist
     make own-checks     # scan shift, clock tree, Vt mix, netlist latency,
                         # resets, gating share and equivalence
     make power-windows  # power at TT on the workload and on an idle stretch
     make picture        # runs/routed.png
+    make saturate-enumeration gating-equivalence-long   # release checks
     make check-floorplan place-report unit-cells
 
 Stages rerun when the content of their inputs changes. Results go under
@@ -160,5 +176,6 @@ Stages rerun when the content of their inputs changes. Results go under
 | `flow/` | flow settings, hooks, floorplan and grid scripts |
 | `scripts/` | the project's own checks and reports |
 | `signoff/` | sign-off configuration, the locked limits and the pending list |
+| `views/` | hand-off views committed by a release, written by `make handoff` |
 | `doc/` | specification, interface, integration notes, review record and release note |
 | `runs/` | run table and run records |
