@@ -10,9 +10,11 @@ hand and were not in the repository: the enumeration that shows mutant 22
 changes no result, the long comparison of the gated RTL with its gates held
 open, and the record comparison of two GDS files. Each is now a script, and
 each was run here on release 1.0 (commit 5ee1b4f) and seen to fail on a bad
-input. The same script gives the sizes and dateless checksums of the GDS and
-SPEF views. The builds read are the release run's (Release 1.0 run from a
-fresh clone) and the fifth routed build (commit 1a8bc15).
+input. The GDS comparison script also gives the sizes and dateless checksums
+of the GDS and SPEF views. The record then covers the new scan chain
+description and the committed views, both tried on release 1.0's database.
+The builds read are the release run's (Release 1.0 run from a fresh clone)
+and the fifth routed build (commit 1a8bc15).
 
 Mutant 22
 ---------
@@ -179,6 +181,58 @@ record after byte 50,000,000, and on the truncated copy.
     gds_compare: truncated.gds: record 4956359 at byte 49999950 needs 54 bytes, 50 remain (truncated)
     GDS COMPARE FAIL                                            (exit 1)
 
+Scan chain description
+----------------------
+
+``scripts/write_scan_chains.tcl``, which ``make views`` now runs, wrote
+``glarus_cfr_scan.txt`` from the release run's final database in 3 s.
+
+::
+
+    write_scan_chains: chain  0  clk_core rise  333 cells   333 inversions to scan_out
+    write_scan_chains: chain  2  clk_core rise  334 cells   334 inversions to scan_out
+    write_scan_chains: chain 15  clk_cfg  rise  140 cells   140 inversions to scan_out
+    write_scan_chains: glarus_cfr_scan.txt, 5141 cells on 16 chains
+
+The lengths and polarities equal those that the own check ``scan-shift``
+traced on the same database, and whose shift simulation passed. A separate
+trace of the netlist view, from each ``scan_out[k]`` back through QN, SI
+and buffers, gave the same flip-flops in the same order on all 16 chains.
+On a copy of the database with one flip-flop's SI pin disconnected, the
+script wrote no file and failed:
+
+::
+
+    write_scan_chains: FAIL chain 3: nothing drives SI of u_crest_factor_reducer/u_peak_detector/magnitude_3\[6\]$_DFF_P_
+    Error: write_scan_chains.tcl, 174 write_scan_chains: 1 problems, no description written      (exit 1)
+
+Committed views
+---------------
+
+The view sessions of ``make views`` were run on the release run's final
+database with this commit's scripts, at 3 threads (22 minutes), and
+``make handoff`` copied the release run's own views into ``views/``. The
+nine views of the two sets are equal byte for byte, and the sign-off run's
+``rebuilt`` check passed on them. It failed with one committed file changed
+at a time.
+
+::
+
+    $ signoff run signoff/glarus_cfr.toml --only rebuilt -j 2 --out build/so_rebuilt_fresh -v
+    PASS  rebuilt      9 of 9 items passed, 0 s
+
+    (chain 3, positions 100 and 101 swapped in views/glarus_cfr_scan.txt)
+    FAIL  rebuilt      8 of 9 items passed, 1 s
+            fail views/glarus_cfr_scan.txt: differs from build/glarus_cfr/views/glarus_cfr_scan.txt
+
+    (one hold value of views/glarus_cfr_ss.lib raised by 10%, views/glarus_cfr_tt.lib removed)
+    FAIL  rebuilt      3 of 5 items passed, 0 s
+            fail views/glarus_cfr_ss.lib: 1 entries differ from build/glarus_cfr/views/glarus_cfr_ss.lib: glarus_cfr/bus/cfg_addr[11]/timing/fall_constraint/values (32.64236 against 29.67487)
+            error run: rebuilt.committed: there is no file views/glarus_cfr_tt.lib
+
+The release 1.0 views are not committed. The release that follows fills
+``views/`` with ``make handoff`` from its own build.
+
 Not run or not met
 ------------------
 
@@ -189,6 +243,13 @@ Not run or not met
   whose resets meet a transfer in the same way. 35 of the 36 seeds pass with
   it, and seed 22 passes only with the gate kept in a copy of the reference
   outside the repository.
+* ``make views`` itself was not run, because the flow stages that it
+  depends on were not built in this checkout. Its sessions were run by
+  hand with the same settings and 3 threads instead of 4.
+* Until ``views/`` holds the views of the build being signed off, the
+  ``rebuilt`` check of ``make signoff`` fails.
+* The LEF and Liberty views do not say that they are generated or by what.
+  The SDC views and the scan chain description do.
 * The SPEF check does not detect a file cut exactly between two ``*D_NET``
   sections.
 * The enumeration covers ``round_saturate`` alone. That the sign-off
