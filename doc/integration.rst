@@ -59,6 +59,9 @@ View                          Content
 ``glarus_cfr_scan.txt``       scan chains, their clocks, polarity and order
 ============================  ================================================
 
+The LEF, SDC, Liberty and scan chain views name the script that wrote them
+in a comment.
+
 Each timing model is written by write_timing_model in a session of its own
 with one corner loaded, because with several corners loaded the fast model
 gets the slow corner's clock arrivals. A model is written from a copy of its

@@ -230,6 +230,27 @@ at a time.
             fail views/glarus_cfr_ss.lib: 1 entries differ from build/glarus_cfr/views/glarus_cfr_ss.lib: glarus_cfr/bus/cfg_addr[11]/timing/fall_constraint/values (32.64236 against 29.67487)
             error run: rebuilt.committed: there is no file views/glarus_cfr_tt.lib
 
+The LEF and Liberty views did not say that they are generated, so
+``write_views.tcl`` now puts a comment naming itself at the head of the LEF
+and into the Liberty ``comment`` attribute. The view sessions were run again
+with that change (22 minutes). The new views differ from the release's in
+those lines alone, ``make check-views`` passed on them with the figures of
+the Glarus-CFR Integration Notes, section 6, and the ``rebuilt`` check
+passed with them committed. Against the release's own views it fails on the
+LEF alone, since the check compares Liberty figures and not the comment.
+
+::
+
+    $ python3 scripts/check_views.py <new views> <work> lef models
+    check_views: lef PASS
+    check_views: func SS clock_to_out_min   6 ports  model   222.56 to   399.29  netlist   214.07 to   389.13  difference  +7.66 to +13.41 ps
+    check_views: shift SS clock_to_out_min  16 ports  model   223.95 to   490.01  netlist   216.74 to   476.38  difference  +7.21 to +17.14 ps
+    VIEW CHECK PASS
+
+    (release 1.0 views committed, new views built)
+    FAIL  rebuilt      8 of 9 items passed, 0 s
+            fail views/glarus_cfr.lef: differs from build/glarus_cfr/views/glarus_cfr.lef
+
 The release 1.0 views are not committed. The release that follows fills
 ``views/`` with ``make handoff`` from its own build.
 
@@ -248,8 +269,8 @@ Not run or not met
   hand with the same settings and 3 threads instead of 4.
 * Until ``views/`` holds the views of the build being signed off, the
   ``rebuilt`` check of ``make signoff`` fails.
-* The LEF and Liberty views do not say that they are generated or by what.
-  The SDC views and the scan chain description do.
+* ``check-views`` was run on the new views for the LEF and the timing models
+  only. The GDS and SDC views are unchanged.
 * The SPEF check does not detect a file cut exactly between two ``*D_NET``
   sections.
 * The enumeration covers ``round_saturate`` alone. That the sign-off

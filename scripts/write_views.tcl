@@ -97,6 +97,8 @@ if {$corner eq ""} {
   }
   set text [string map [list $match $replacement] $text]
   set file [open $lef w]
+  puts $file "# Written by write_views.tcl from the routed block, with the M7 obstruction"
+  puts $file "# cut around the supply pins."
   puts -nonewline $file $text
   close $file
   puts "write_views: M7 obstruction cut around [llength $cuts] pin shapes into [llength $rects] rectangles"
@@ -338,6 +340,10 @@ foreach bterm [$block getBTerms] {
   if {[[$bterm getNet] getSigType] in {POWER GROUND}} {
     regsub [format {\n *pin\("%s"\) \{[^\}]*\}} [$bterm getName]] $text {} text
   }
+}
+set note "Written by write_views.tcl from the routed block, $mode mode at $corner"
+if {[regsub {\n( *comment *: )"";} $text "\n\\1\"$note\";" text] != 1} {
+  error "write_views: [file tail $liberty] has no empty comment to fill"
 }
 set file [open $liberty w]
 puts -nonewline $file $text
