@@ -744,46 +744,59 @@ a false path, because the scan flip-flop's scan-input timing arc is not
 conditioned on scan_en, so case analysis alone does not remove those paths.
 scan_out has a false path with the same reason. Both are timed in shift mode.
 
-Mutants that no port can show
------------------------------
+Mutants that the bench does not catch
+-------------------------------------
 
-The sign-off mutants check draws 30 mutants over the RTL and catches 24 of
-them with the bench, against a bar of 26, and the miss stands in
-signoff/pending. The six survivors change no port value in any cycle, so
-no port-level simulation without delays can show them. They are listed in
-the following table with the reason.
+The sign-off mutants check draws 30 mutants over the RTL, and on the RTL of
+release 1.1 the bench catches 24 of them, against a bar of 26. Three others
+are proved equivalent by the command and one is set aside by its rules. The
+miss stands in signoff/pending. Six of the seven survivors change no port
+value in any cycle, so no port-level simulation without delays can show
+them. The seventh changes a product by 2 and is not caught by the locked
+bench. They are listed in the following table with the reason.
 
 ==========  ===============================================  ==========================================
-Mutants     Change                                           Why no port shows it
+Mutants     Change                                           Why the bench does not show it
 ==========  ===============================================  ==========================================
-7, 29       a clock-gate enable term stuck at 1 (delay line  the bank also loads in cycles in which it
-            flag slice, predistorter sum)                    would hold, and every gated register is
+11          a clock-gate enable term stuck at 1 (delay line  the bank also loads in cycles in which it
+            flag slice)                                      would hold, and every gated register is
                                                              read only with its own sample, which is
                                                              then invalid or muted and zeroed
-11, 95      the post-reset flush ends after 36 cycles, or    the zeros loaded after the reset have
-            never ends                                       passed the predistorter 14 edges after
-                                                             the shortest reset, so a longer flush
+13, 95      a bit of the post-reset flush counter stuck at   the zeros loaded after the reset have
+            0, or the flush flag stuck at 1, so the flush    passed the predistorter 14 edges after
+            lasts longer or never ends                       the shortest reset, so a longer flush
                                                              only clocks registers for longer
-18          the delay RAM's write enable stuck at 1          the extra write goes to the address that
+21          the delay RAM's write enable stuck at 1          the extra write goes to the address that
                                                              the next cycle writes with the whole
                                                              pair, 28 words ahead of the read pointer
-21          one generator's tap flag stuck at 1              the pipeline holds the product of a zero
+25          one generator's tap flag stuck at 1              the pipeline holds the product of a zero
                                                              tap between pulses; a stale product after
                                                              a one-edge reset, shorter than any reset
                                                              the pins can give, meets a sample that
                                                              the reset made invalid
-22          bit 17 of the rounded predistorter sum forced    setting that bit cannot move a value
-            to 1 in the compare against +32767 only          across 32767, which an enumeration of all
-                                                             2^20 sums confirmed
+26          bit 17 of the rounded predistorter sum forced    setting that bit cannot move a value
+            to 1 in the compare against +32767 only          across 32767; ``make
+                                                             saturate-enumeration`` checks all 2^20
+                                                             sums (Release Checks run record)
+33          bit 1 of a carry-save sum of tap 0's real        the tap-0 real product grows by 2 when
+            product stuck at 1                               that bit is 0, which moves the output
+                                                             only where the tap sum lies within 2 of a
+                                                             rounding boundary, about one DPD sample
+                                                             in 8,192; the bench's cases meet none,
+                                                             and the bench is locked
 ==========  ===============================================  ==========================================
 
-The own check ``gating-equivalence`` stands in for the mutants of the first
-two rows. It runs the design with its gates and again with every gate held
+The own check ``gating-equivalence`` stands in for the mutant of the first
+row. It runs the design with its gates and again with every gate held
 open, under the same seeded random traffic, resets and table loads, and
 compares every port in every cycle. Seven gates stay closed in the second
 run, because they are the only load enable of their registers: the
 response gate of the register file, and the job and coefficient gates of
-each generator.
+each generator. The bridge's hold gate is also the only load enable of the
+request bundle, but the locked open-gate model holds it open, so a seed in
+which both resets meet a transfer can differ with no fault in the design
+(seed 22 of the 36-seed run, Release Checks run record). The miss stands in
+signoff/pending.
 
 9. RTL freeze
 =============
