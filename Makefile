@@ -59,7 +59,7 @@ CTS_VARS        = CTS_BUF_LIST CTS_ARGS SKIP_CTS_REPAIR_TIMING PRE_CTS_TCL POST_
 CTS_FILES       = flow/cts_prepare.tcl flow/cts_repair.tcl flow/glarus_cfr_flow.sdc \
                   constraints/glarus_cfr_func.sdc
 GRT_VARS        = MIN_ROUTING_LAYER MAX_ROUTING_LAYER MIN_CLK_ROUTING_LAYER GLOBAL_ROUTE_ARGS \
-                  PRE_GLOBAL_ROUTE_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
+                  PRE_GLOBAL_ROUTE_TCL POST_GLOBAL_ROUTE_TCL HOLD_SLACK_MARGIN SETUP_SLACK_MARGIN
 ROUTE_VARS      = DETAILED_ROUTE_ARGS DETAILED_ROUTE_END_ITERATION FILL_CELLS
 FINISH_VARS     = PRE_FINAL_REPORT_TCL POST_FINAL_REPORT_TCL GDS_ALLOW_EMPTY
 FINISH_FILES    = flow/final_prepare.tcl flow/final_swaps.tcl flow/final_timing.tcl
@@ -98,7 +98,7 @@ cts: place
 	$(call stage,cts,place,$(ORFS),$(CTS_VARS),$(CTS_FILES),do-cts)
 
 grt: cts
-	$(call stage,grt,cts,$(ORFS),$(GRT_VARS),,do-5_1_grt)
+	$(call stage,grt,cts,$(ORFS),$(GRT_VARS),flow/grt_hold.tcl,do-5_1_grt)
 
 route: grt
 	$(call stage,route,grt,$(ORFS),$(ROUTE_VARS),,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

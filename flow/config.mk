@@ -84,6 +84,12 @@ export POST_RESIZE_TCL         = $(FLOW_DIR)/place_repair.tcl
 # ---------------------------------------------------------------------------
 
 export CTS_BUF_LIST            = BUFx12_ASAP7_75t_L
+
+# The tree builder evens out its leaf loads with dummy inverters on the
+# clock nets. The gated trees took 487 of them, which switch every cycle and
+# slow the trees that they balance, so none are inserted.
+export CTS_ARGS                = -sink_clustering_enable -repair_clock_nets \
+                                 -buf_list $(CTS_BUF_LIST) -dont_use_dummy_load
 export PRE_CTS_TCL             = $(FLOW_DIR)/cts_prepare.tcl
 
 # Timing is repaired in POST_CTS_TCL, once the port budgets have been set
@@ -105,6 +111,9 @@ export SETUP_SLACK_MARGIN      = 0
 
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
+
+# Hold is repaired again at the extraction's wire loads.
+export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_hold.tcl
 
 # ---------------------------------------------------------------------------
 # Final report

@@ -12,7 +12,7 @@ set_wire_rc -clock -layer M5
 
 # The tree builder gives macro sinks a tree of their own, balanced apart from
 # the registers. The RAM clock pins are taken off clk_core here and join the
-# register tree after it is built (cts_repair.tcl).
+# built tree ahead of a clock gate (cts_repair.tcl).
 set block [ord::get_db_block]
 set clock_net [[$block findBTerm clk_core] getNet]
 set ::ram_clock_pins {}

@@ -53,58 +53,6 @@ if {[llength $leaves] == 0} {
 }
 
 # ---------------------------------------------------------------------------
-# RAM clocks on the register tree
-# ---------------------------------------------------------------------------
-
-# Each RAM gets a buffer of its own beside its clock pin, fed from the input
-# of the nearest ungated leaf buffer, so that it is clocked with the
-# registers near it and loads no leaf net with a 25 fF macro pin. A leaf's
-# BUFx12 with that pin alone put two RAMs 2 to 3 ps after the latest
-# flip-flop, so the RAM buffer is the faster BUFx12f.
-set ram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
-set count 0
-foreach entry $::ram_clock_pins {
-  lassign $entry name pins
-  set ram [$block findInst $name]
-  set pin_box [[$ram findITerm [lindex $pins 0]] getBBox]
-  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
-  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
-
-  set nearest "NULL"
-  set best 0
-  foreach leaf $leaves {
-    lassign [$leaf getLocation] x y
-    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
-    if {$nearest eq "NULL" || $distance < $best} {
-      set nearest $leaf
-      set best $distance
-    }
-  }
-
-  set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$count]
-  set net [odb::dbNet_create $block clknet_ram_$count]
-  $net setSigType CLOCK
-  [$buffer findITerm A] connect [[$nearest findITerm A] getNet]
-  [$buffer findITerm Y] connect $net
-  foreach pin $pins {
-    [$ram findITerm $pin] connect $net
-  }
-
-  # Beside the macro's halo on its pin side
-  set ram_box [$ram getBBox]
-  set width [$ram_buffer getWidth]
-  if {$pin_x < ([$ram_box xMin] + [$ram_box xMax]) / 2} {
-    set x [expr {[$ram_box xMin] - 3 * $microns - $width}]
-  } else {
-    set x [expr {[$ram_box xMax] + 3 * $microns}]
-  }
-  $buffer setLocation $x $pin_y
-  $buffer setPlacementStatus PLACED
-  puts "cts_repair: $name ($pins) on [$buffer getName], beside [$nearest getName], [expr {$best / $microns}] um away"
-  incr count
-}
-
-# ---------------------------------------------------------------------------
 # Far sinks of the ungated tree
 # ---------------------------------------------------------------------------
 
@@ -236,8 +184,7 @@ foreach bterm [$block getBTerms] {
 # ---------------------------------------------------------------------------
 
 # Setup repair during placement leaves a few buffers whose loads it later
-# gave to another driver. They drive nothing and are removed. The tree
-# builder's dummy loads have no output net and stay.
+# gave to another driver. They drive nothing and are removed.
 set removed 0
 foreach inst [$block getInsts] {
   if {![string match BUF* [[$inst getMaster] getName]]} {
@@ -332,6 +279,151 @@ while {$regs_root ne "NULL"} {
   incr trimmed
 }
 puts "cts_repair: $trimmed delay buffers taken out ahead of the ungated tree"
+
+# ---------------------------------------------------------------------------
+# RAM clocks
+# ---------------------------------------------------------------------------
+
+# Each RAM is clocked from the net that feeds the clock gate nearest to its
+# clock pin, ahead of the gate, through a BUFx12f beside the pin and as many
+# BUFx12 as bring it to the mean clock arrival of the registers that drive
+# its inputs. On the ungated register tree, behind that tree's delay
+# buffers, the RAMs shared no clock path with the gated registers that drive
+# them and were clocked about 30 ps after them at FF, on top of their 50 ps
+# hold time.
+proc ram_inputs {ram} {
+  set pins {}
+  foreach iterm [$ram getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$iterm isInputSignal] && [$net getSigType] eq "SIGNAL"} {
+      lappend pins [iterm_pin $iterm]
+    }
+  }
+  return $pins
+}
+
+proc iterm_pin {iterm} {
+  get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+}
+
+proc mean_launch_arrival {ram} {
+  set arrivals {}
+  foreach pin [get_fanin -to [ram_inputs $ram] -startpoints_only -flat] {
+    if {[get_property $pin is_port]} {
+      continue
+    }
+    set inst [sta::sta_to_db_inst [$pin instance]]
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || ![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    lappend arrivals [get_property [iterm_pin $clock] arrival_max_rise]
+  }
+  if {[llength $arrivals] == 0} {
+    error "cts_repair: no register drives [$ram getName]"
+  }
+  expr {[tcl::mathop::+ {*}$arrivals] / [llength $arrivals]}
+}
+
+set gate_nets {}
+foreach inst [$block getInsts] {
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set net [[$inst findITerm CLK] getNet]
+    if {[clock_source $net] eq "clk_core"} {
+      dict set gate_nets [$net getName] $net
+    }
+  }
+}
+if {[dict size $gate_nets] == 0} {
+  error "cts_repair: no clock gate on clk_core"
+}
+
+set ram_buffer [[ord::get_db] findMaster BUFx12f_ASAP7_75t_L]
+set step_buffer [[ord::get_db] findMaster BUFx12_ASAP7_75t_L]
+set rams {}
+set heads {}
+set count 0
+foreach entry $::ram_clock_pins {
+  lassign $entry name pins
+  set ram [$block findInst $name]
+  set pin_box [[$ram findITerm [lindex $pins 0]] getBBox]
+  set pin_x [expr {([$pin_box xMin] + [$pin_box xMax]) / 2}]
+  set pin_y [expr {([$pin_box yMin] + [$pin_box yMax]) / 2}]
+
+  set tap "NULL"
+  set best 0
+  foreach net [dict values $gate_nets] {
+    foreach iterm [$net getITerms] {
+      lassign [[$iterm getInst] getLocation] x y
+      set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+      if {$tap eq "NULL" || $distance < $best} {
+        set tap $net
+        set best $distance
+      }
+    }
+  }
+
+  set buffer [odb::dbInst_create $block $ram_buffer clkbuf_ram_$count]
+  set net [odb::dbNet_create $block clknet_ram_$count]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $tap
+  [$buffer findITerm Y] connect $net
+  foreach pin $pins {
+    [$ram findITerm $pin] connect $net
+  }
+
+  # Beside the macro's halo on its pin side
+  set ram_box [$ram getBBox]
+  set width [$ram_buffer getWidth]
+  if {$pin_x < ([$ram_box xMin] + [$ram_box xMax]) / 2} {
+    set x [expr {[$ram_box xMin] - 3 * $microns - $width}]
+  } else {
+    set x [expr {[$ram_box xMax] + 3 * $microns}]
+  }
+  $buffer setLocation $x $pin_y
+  $buffer setPlacementStatus PLACED
+  lappend rams [list $ram [lindex $pins 0] $buffer $tap]
+  dict set heads [$ram getName] $buffer
+  puts "cts_repair: $name ($pins) on [$buffer getName], from [$tap getName], [expr {$best / $microns}] um away"
+  incr count
+}
+
+# Delay buffers ahead of each RAM buffer, one at a time, while the RAM is
+# clocked more than half a buffer's delay before its registers' mean
+set added 0
+for {set round 0} {$round < 8} {incr round} {
+  estimate_parasitics -placement
+  set late {}
+  foreach entry $rams {
+    lassign $entry ram pin buffer tap
+    set target [mean_launch_arrival $ram]
+    set arrival [get_property [get_pins [$ram getName]/$pin] arrival_max_rise]
+    puts [format "cts_repair: %s clocked at %.1f ps, its registers at %.1f ps (mean)" [$ram getName] $arrival $target]
+    if {$arrival < $target - 12.0} {
+      lappend late $entry
+    }
+  }
+  if {[llength $late] == 0} {
+    break
+  }
+  foreach entry $late {
+    lassign $entry ram pin buffer tap
+    set head [dict get $heads [$ram getName]]
+    set step [odb::dbInst_create $block $step_buffer clkbuf_ram_delay_$added]
+    set net [odb::dbNet_create $block clknet_ram_delay_$added]
+    $net setSigType CLOCK
+    [$head findITerm A] disconnect
+    [$step findITerm A] connect $tap
+    [$step findITerm Y] connect $net
+    [$head findITerm A] connect $net
+    lassign [$buffer getLocation] x y
+    $step setLocation $x $y
+    $step setPlacementStatus PLACED
+    dict set heads [$ram getName] $step
+    incr added
+  }
+}
+puts "cts_repair: $added delay buffers ahead of the RAM buffers"
 
 # ---------------------------------------------------------------------------
 # Constraints against the built tree
