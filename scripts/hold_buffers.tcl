@@ -8,6 +8,8 @@
 # database whose hold buffers are counted apart, and REPORT is a TSV file
 # with one row for each hold buffer.
 
+# The pattern is matched against the leaf of each instance name, because
+# repair inside a unit names its buffers below the unit's path.
 set pattern hold*
 if {[info exists ::env(PATTERN)]} {
   set pattern $::env(PATTERN)
@@ -60,12 +62,16 @@ puts "hold_buffers: [file tail $database], SDC [file tail $sdc], $parasitics"
 # Hold buffers
 # ---------------------------------------------------------------------------
 
+proc leaf_name {name} {
+  regsub {^.*/} $name {}
+}
+
 set earlier_names {}
 if {[info exists ::env(EARLIER)] && $::env(EARLIER) ne ""} {
   set earlier_db [odb::dbDatabase_create]
   odb::read_db $earlier_db $::env(EARLIER)
   foreach inst [[[$earlier_db getChip] getBlock] getInsts] {
-    if {[string match $pattern [$inst getName]]} {
+    if {[string match $pattern [leaf_name [$inst getName]]]} {
       dict set earlier_names [$inst getName] 1
     }
   }
@@ -74,7 +80,7 @@ if {[info exists ::env(EARLIER)] && $::env(EARLIER) ne ""} {
 
 proc is_hold_buffer {inst} {
   global pattern
-  expr {[string match $pattern [$inst getName]] && [[$inst getMaster] getType] eq "CORE"}
+  expr {[string match $pattern [leaf_name [$inst getName]]] && [[$inst getMaster] getType] eq "CORE"}
 }
 
 set buffers {}
