@@ -30,7 +30,7 @@ ORFS_BASE   = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
 ORFS_SYNTH  = $(ORFS_BASE) DONT_USE_CELLS='$(SYNTH_DONT_USE)'
 ORFS        = $(ORFS_BASE) DONT_USE_CELLS='$(DONT_USE)'
 
-.PHONY: all synth floorplan place cts grt route finish signoff views check-views handoff own-checks
+.PHONY: all synth floorplan place cts grt route finish signoff views write-views check-views handoff own-checks
 .PHONY: picture place-report unit-cells outline check-floorplan power-windows clean
 .PHONY: saturate-enumeration gating-equivalence-long
 all: finish
@@ -132,10 +132,24 @@ VIEW_SCRIPT := DATABASE=$(VIEWS)/final.odb GDS=$(VIEWS)/final.gds VIEWS_DIR=$(HA
                WORK_DIR=$(VIEW_WORK) PROJECT_ROOT=$(CURDIR) FLOW_HOME=$(FLOW_HOME) \
                openroad -no_init -no_splash -threads 4 -exit scripts/write_views.tcl
 
+# The views are written again when the routed database, the GDS or the files
+# that the view scripts read change.
+VIEW_FILES  := scripts/write_views.tcl scripts/write_scan_chains.tcl \
+               constraints/glarus_cfr_func.sdc constraints/glarus_cfr_shift.sdc
+
+views: finish
+	@hash=$$(cat $(VIEWS)/final.odb $(VIEWS)/final.gds $(VIEW_FILES) | sha256sum | cut -c1-16); \
+	if [ "$$(cat $(STAMPS)/views 2>/dev/null)" = "$$hash" ] && [ -d $(HANDOFF) ]; then \
+	  echo "views: inputs unchanged"; \
+	else \
+	  rm -f $(STAMPS)/views; \
+	  $(MAKE) --no-print-directory write-views && echo $$hash > $(STAMPS)/views; \
+	fi
+
 # Layout views and the scan chains, then the SPEF and the func-mode Liberty of
 # each corner, the SDC of each mode with its budgets resolved on the SS SPEF,
 # and the shift-mode Liberty at SS and FF, each in a session of its own
-views: finish
+write-views:
 	rm -rf $(HANDOFF) $(VIEW_WORK)
 	$(VIEW_SCRIPT)
 	DATABASE=$(VIEWS)/final.odb SCAN_CHAINS=$(HANDOFF)/glarus_cfr_scan.txt \
