@@ -27,10 +27,13 @@ module booth_tree #(
     return correction;
   endfunction
 
-  function automatic void carry_save(input row_t x, input row_t y, input row_t z,
-                                     output row_t sum, output row_t carry);
-    sum = x ^ y ^ z;
-    carry = ((x & y) | (x & z) | (y & z)) << 1;
+  // 3:2 compressor rows
+  function automatic row_t csa_sum(input row_t x, input row_t y, input row_t z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic row_t csa_carry(input row_t x, input row_t y, input row_t z);
+    return ((x & y) | (x & z) | (y & z)) << 1;
   endfunction
 
   localparam row_t SIGN_CORRECTION = sign_correction();
@@ -75,13 +78,18 @@ module booth_tree #(
   row_t level3_carry;
 
   always_comb begin
-    for (int group = 0; group < 3; group++)
-      carry_save(partial[3*group], partial[3*group+1], partial[3*group+2],
-                 level1_sum[group], level1_carry[group]);
-    carry_save(level1_sum[0], level1_carry[0], level1_sum[1], level2_sum[0], level2_carry[0]);
-    carry_save(level1_carry[1], level1_sum[2], level1_carry[2], level2_sum[1], level2_carry[1]);
-    carry_save(level2_sum[0], level2_carry[0], level2_sum[1], level3_sum, level3_carry);
-    carry_save(level3_sum, level3_carry, level2_carry[1], product_sum, product_carry);
+    for (int group = 0; group < 3; group++) begin
+      level1_sum[group] = csa_sum(partial[3*group], partial[3*group+1], partial[3*group+2]);
+      level1_carry[group] = csa_carry(partial[3*group], partial[3*group+1], partial[3*group+2]);
+    end
+    level2_sum[0] = csa_sum(level1_sum[0], level1_carry[0], level1_sum[1]);
+    level2_carry[0] = csa_carry(level1_sum[0], level1_carry[0], level1_sum[1]);
+    level2_sum[1] = csa_sum(level1_carry[1], level1_sum[2], level1_carry[2]);
+    level2_carry[1] = csa_carry(level1_carry[1], level1_sum[2], level1_carry[2]);
+    level3_sum = csa_sum(level2_sum[0], level2_carry[0], level2_sum[1]);
+    level3_carry = csa_carry(level2_sum[0], level2_carry[0], level2_sum[1]);
+    product_sum = csa_sum(level3_sum, level3_carry, level2_carry[1]);
+    product_carry = csa_carry(level3_sum, level3_carry, level2_carry[1]);
   end
 
 endmodule

@@ -16,10 +16,13 @@ module complex_multiplier (
 
   typedef logic [32:0] word_t;
 
-  function automatic void carry_save(input word_t x, input word_t y, input word_t z, input logic carry_in,
-                                     output word_t sum, output word_t carry);
-    sum = x ^ y ^ z;
-    carry = {word_t'((x & y) | (x & z) | (y & z)), carry_in};
+  // 3:2 compressor rows, the carry row taking a carry input at bit 0
+  function automatic word_t csa_sum(input word_t x, input word_t y, input word_t z);
+    return x ^ y ^ z;
+  endfunction
+
+  function automatic word_t csa_carry(input word_t x, input word_t y, input word_t z, input logic carry_in);
+    return {word_t'((x & y) | (x & z) | (y & z)), carry_in};
   endfunction
 
   // Three real products
@@ -72,10 +75,14 @@ module complex_multiplier (
   word_t part_q_carry;
 
   always_comb begin
-    carry_save(common_sum, common_carry, ~real_sum, 1'b1, real_partial_sum, real_partial_carry);
-    carry_save(real_partial_sum, real_partial_carry, ~real_carry, 1'b1, part_i_sum_next, part_i_carry_next);
-    carry_save(common_sum, common_carry, imag_sum, 1'b0, imag_partial_sum, imag_partial_carry);
-    carry_save(imag_partial_sum, imag_partial_carry, imag_carry, 1'b0, part_q_sum_next, part_q_carry_next);
+    real_partial_sum = csa_sum(common_sum, common_carry, ~real_sum);
+    real_partial_carry = csa_carry(common_sum, common_carry, ~real_sum, 1'b1);
+    part_i_sum_next = csa_sum(real_partial_sum, real_partial_carry, ~real_carry);
+    part_i_carry_next = csa_carry(real_partial_sum, real_partial_carry, ~real_carry, 1'b1);
+    imag_partial_sum = csa_sum(common_sum, common_carry, imag_sum);
+    imag_partial_carry = csa_carry(common_sum, common_carry, imag_sum, 1'b0);
+    part_q_sum_next = csa_sum(imag_partial_sum, imag_partial_carry, imag_carry);
+    part_q_carry_next = csa_carry(imag_partial_sum, imag_partial_carry, imag_carry, 1'b0);
   end
 
   always_ff @(posedge clk) begin
