@@ -9,3 +9,4 @@ rebuild_9f4154f,9f4154f (fresh clone; make signoff end to end),route and sign-of
 fifth_routed,0ee2f08 (clean checkout; continued at 1a8bc15 from the clock tree),route and sign-off,10.1,0,5.9,0,0,8820,58.9,SIGNOFF OPEN: 28 passed; mutants 24 of 30 open (pending); clock gates throughout; hold buffers 830 cells (2901 before); idle power 46.27 mW (53.87 before)
 release_1.0,5ee1b4f (fresh clone; make signoff end to end),route and sign-off,10.1,0,5.9,0,0,8820,58.9,SIGNOFF OPEN: 29 passed with record; mutants 24 of 30 open (pending); own checks pass; databases equal the fifth build; 168 min
 clock_tree_hold,102e5ce with the clock tree and hold change (from the release 1.0 placed database),global route,-0.5,-1.6,15.3,0,,8754,59,RAM clocks ahead of the nearest gate; no dummy loads; hold repaired again at 0.65 of the layer capacitance; sign-off estimate hold FF +14.9 setup SS +15.9 (release +3.4 and +7.7); 1252 hold buffer cells (1485); not routed
+sixth_routed,946cfca layout (fresh clone; continued at c190386 from the clock tree; signed off at b17ac49),route and sign-off,17.7,0,11.6,0,0,6218,45.7,SIGNOFF OPEN: 29 passed with record; mutants 24 of 30 open (pending); own checks pass; 43591 synthesized cells (63213); hold buffers 858 top level (830) and 1500 in all (1490); 71.8 mW (81.7)

@@ -19,27 +19,28 @@ delay line in the middle, and the detector and coefficient unit in the west.
 
 ## Targets and results
 
-The routed figures come from the fifth routed build, made by
-`make signoff SIGNOFF_FLAGS=--record` in a clean checkout at commit
-0ee2f08, continued at 1a8bc15 from the clock tree stage (see [closure_build](runs/closure_build.rst)).
-The release run of 1.0 (commit 5ee1b4f, end to end in a fresh clone) gave
-the same databases and figures (see [release_run](runs/release_run.rst)).
+The routed figures come from the sixth routed build, whose layout was made
+from commit 946cfca in a fresh clone with an empty build folder and signed
+off at commit b17ac49 (see [recovery_build](runs/recovery_build.rst)). The
+multipliers of every unit are Booth or squarer rows in carry-save trees
+([multiplier_study](runs/multiplier_study.rst)), and each RAM is clocked
+ahead of its nearest clock gate ([clock_tree_hold](runs/clock_tree_hold.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.0 | bench `workload` |
 | Latency, constant | at most 80 cycles | 74 on RTL, synthesized and final netlist | bench `workload`, own check `netlist-latency` |
 | Peaks cancelled per 64 samples | NUM_PULSE_GEN (3 to 5) | 3, none dropped at capacity | bench `workload` |
-| Standard cells | about 52,000 (limit 104,000) | 63,213 synthesized, 68,369 placed | sign-off `size`, `placement` |
-| Outline | 2:1 at 53% | 198.72 x 99.36 um core, 52.8% at synthesis, 58.9% routed | [placement](runs/placement.rst), sign-off `goals` |
-| Setup at SS with OCV | met | +10.1 ps func, met in shift | sign-off `slack` |
-| Hold at SS, TT and FF | met | +5.9 ps worst (FF), met in shift | sign-off `slack` |
-| Selector loop at SS with OCV | met within the SLVT cap | +285.7 ps, all LVT | `scripts/selector_loop.tcl` on the sign-off SPEF |
-| SLVT share | at most 28% of cells | 3.3% | own check `cell-mix` |
-| Static IR drop | 3% per rail, 2.25% for the block | VDD 1.60%, VSS 1.96%, fed at the SoC's M8 crossings | sign-off `ir`, `goals` |
-| Clock skew, insertion (SS) | RAM pins within the flip-flops' spread, slew 60 ps at TT | flip-flops 238.4 to 303.8 ps, RAMs 269.2 to 297.7 ps, slew 35.8 ps | own check `clock-tree` |
-| Clock gating | throughout | 4,893 of 5,147 flip-flops behind 37 gates; idle power 46.3 mW (53.9 mW ungated) | own checks `gating-share`, `gating-equivalence`, `make power-windows` |
-| Scan | 16 chains, clk_core chains within 5% | 15 of 333 to 334, one of 140; shift simulation passes | own check `scan-shift` |
+| Standard cells | about 52,000 (limit 104,000) | 43,591 synthesized, 44,287 placed | sign-off `size`, `placement` |
+| Outline | 2:1 at 53% | frozen 198.72 x 99.36 um core, sized at 52.8% on the first synthesis; 42.7% at this synthesis, 45.7% routed | sign-off `goals`, own check `check-floorplan` |
+| Setup at SS with OCV | met | +17.7 ps func, met in shift | sign-off `slack` |
+| Hold at SS, TT and FF | met | +11.6 ps worst (FF), +22.7 ps TT, +39.0 ps SS, met in shift | sign-off `slack` |
+| Selector loop at SS with OCV | met within the SLVT cap | +257.9 ps, all LVT | `scripts/selector_loop.tcl` on the sign-off SPEF |
+| SLVT share | at most 28% of cells | 0.2% | own check `cell-mix` |
+| Static IR drop | 3% per rail, 2.25% for the block | VDD 1.59%, VSS 1.92%, fed at the SoC's M8 crossings | sign-off `ir`, `goals` |
+| Clock skew, insertion (SS) | RAM pins within the flip-flops' spread, slew 60 ps at TT | flip-flops 232.7 to 291.0 ps, RAMs 239.7 to 287.0 ps | own check `clock-tree` |
+| Clock gating | throughout | 4,066 of 4,320 flip-flops behind 37 gates; idle power 46.2 mW | own checks `gating-share`, `gating-equivalence`, `make power-windows` |
+| Scan | 16 chains, clk_core chains within 5% | 15 of 278 to 279, one of 140; shift simulation passes | own check `scan-shift` |
 | Reset assertion | no asynchronous edge on a data pin or gate enable | none, on synthesized and final netlists | own check `reset-paths` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
 | Bench, gatesim, coverage | pass | pass; 99.7% lines, 99.5% branches | sign-off |
@@ -48,46 +49,46 @@ the same databases and figures (see [release_run](runs/release_run.rst)).
 
 Figures resting on the RAMs' typical-only Liberty views (RAM paths, power
 and IR drop) are estimates. The RAM views charge power on every clock edge
-whatever the enable, so the RAMs' 28.3 mW shows in idle periods too.
+whatever the enable, so the RAMs' 28.3 mW shows in idle periods too. Power
+at TT on the workload is 71.8 mW at sign-off (81.7 mW in release 1.0).
 
 ## Status
 
-The block is not signed off. `make signoff SIGNOFF_FLAGS=--record`, run in
-a clean checkout with an empty build folder, rebuilt the block from
-synthesis to GDS and ended `SIGNOFF OPEN` with 28 checks passed, 5 not
-applicable (frozen, antenna, rebuilt, levels, record) and one open: the
-mutants check catches 24 of 30 against a bar of 26. The six survivors change
-no port value (specification, section 8), and four of them are the cases
-that the command's equivalence proof should set aside but does not finish on
-a design of this size. That item stands in `signoff/pending` with a `tool:`
-reason, and the own check `gating-equivalence` stands in for the clock-gate
-enable mutants. The project's own checks passed on the same database.
-Everything else that the requirements and the review ask for is met, and the
-figures above are recorded in `runs/signoff.csv`.
+The block is not signed off. On the sixth build the sign-off command ended
+`SIGNOFF OPEN` with 29 checks passed, the committed views among them, and
+one open: the mutants check catches 24 of 30 against a bar of 26. Six
+survivors change no port value, and the seventh changes a product by 2 where
+the locked bench has no case that shows it (specification, section 8). That
+item and the open-gate reference of the gating equivalence stand in
+`signoff/pending`. The project's own checks passed on the same database, `make check-views` passed on its views, and `signoff run --release` ended `SIGNOFF FAIL` on the mutants item alone, with all nine faults caught. The figures above are recorded in
+`runs/signoff.csv`.
 
-Release 1.0 is commit 5ee1b4f, and its note,
-`doc/release_1.0.rst`, lists what is delivered, the figures and every known
-weakness and listed miss. It is released without sign-off. Its release run,
-`make signoff` in a fresh clone with an empty build folder, ended
-`SIGNOFF OPEN` with 29 checks passed (the record check among them, all 22
-figures equal to `runs/signoff.csv`) and the mutants item open, and the own
-checks passed. Its placed, clock-tree and routed databases equal the fifth
-build's. `signoff run --release` on that build ended `SIGNOFF FAIL` on the
-mutants item alone, with all nine faults caught, and `make check-views`
-passed on its views ([release_run](runs/release_run.rst)). The checks
-that its note once called one-off, the enumeration of mutant 22, the gating
-equivalence over 36 million cycles and the GDS record comparison, are
-scripts now and were run on it. One of the 36 seeds of the gating run
-differs, through a fault of the check's open-gate reference rather than of
-the RTL ([release_checks](runs/release_checks.rst)). Releases are named by their commit, because the repository carries no
-tags.
+Release 1.1 is not made yet. Its layout was built from commit 946cfca, and
+the RTL was changed after it (commit 703f240) so that Icarus can compile it.
+The sign-off run's equivalence check passed between that RTL and the built
+netlist, but a build from the changed RTL, its record and the release run
+in a fresh clone have not been run, and the views in `views/` are those of
+the sixth build.
+
+Release 1.0 is commit 5ee1b4f, and its note, `doc/release_1.0.rst`, lists
+what is delivered, the figures and every known weakness and listed miss. It
+is released without sign-off. Its release run ended `SIGNOFF OPEN` with 29
+checks passed and the mutants item open, and `signoff run --release` on
+that build ended `SIGNOFF FAIL` on the mutants item alone
+([release_run](runs/release_run.rst)). The checks that its note once called
+one-off are scripts now and were run on it
+([release_checks](runs/release_checks.rst)). Releases are named by their
+commit, because the repository carries no tags.
 
 The RTL is frozen at commit 39d4565 (`doc/specification.rst`, section 9),
-with two changes since, listed there with their reasons: two flip-flops that
-align each reset's assertion (review finding DR-12), and the clock gates on
-every data-path bank (the requirements' clock gating throughout). The frozen
-outline is a 203.04 x 103.68 um die (21,051 um2) and a 198.72 x 99.36 um core
-(19,745 um2), sized for 52.8% utilization at the first synthesis.
+with three changes since, listed there with their reasons: two flip-flops
+that align each reset's assertion (review finding DR-12), the clock gates on
+every data-path bank (the requirements' clock gating throughout), and the
+multiplier forms (the synthesis report). The frozen outline is a 203.04 x
+103.68 um die (21,051 um2) and a 198.72 x 99.36 um core (19,745 um2), sized
+for 52.8% utilization at the first synthesis. A trial synthesis with four
+generators gives 47,722 cells, 47.4% of that outline
+([generator_trial](runs/generator_trial.rst)).
 
 The design is a single flat level, so there is no timing across a hierarchy
 to report beyond the sign-off run's own.
@@ -98,8 +99,8 @@ positions given in `doc/integration.rst`, which also gives the split of the
 3% limit between the SoC (0.75%) and the block (2.25%). `make views` writes
 the hand-off views: GDS, LEF, netlist, SPEF, the func SDC with Liberty at SS,
 TT and FF, the shift SDC with Liberty at SS and FF, and the scan chain
-description. `make check-views` reads them back: on the fifth build the LEF,
-GDS, SDC and models pass (integration notes, section 6).
+description. `make check-views` reads them back (integration notes,
+section 6).
 
 A release commits the views that the SoC integrates in `views/`: the LEF,
 both SDC files, the five Liberty models and the scan chain description.
@@ -137,11 +138,12 @@ targets, the reset paths and the gating share of the synthesized netlist,
 and runs `signoff run signoff/glarus_cfr.toml --early` on the placed
 database. The simulations run beside the flow, on 6 cores. In a clean
 checkout with an empty HOME it passed in 40.5 minutes on commit 9f94334, on
-an otherwise idle machine. The simulations ended after 5 minutes, and
-synthesis and placement took 35 (6.4 and 28.4). The same stages took 25
-minutes in an earlier CI run (commit 8af8d86, 30.8 minutes in all, beside a
-layout run), so the machine's speed varies by about 40%. The aim of 20
-minutes is not met, because synthesis and placement alone exceed it.
+an otherwise idle machine, with the larger netlist of release 1.0. On
+commit 946cfca it ran for 32.3 minutes at low priority beside a routing run
+and failed in the four-state reset check, which Icarus could not compile;
+commit 703f240 fixed the RTL. The aim of 20 minutes is not met,
+because synthesis and placement alone took 25 to 35 minutes on the netlist
+of release 1.0.
 
 ## Build
 
