@@ -73,6 +73,24 @@ LVT, from ``held_magnitude[6]`` to ``held_coefficient_q[4]``. ``make
 power-windows`` gave 71.46 mW on the workload's traffic window and 46.24 mW
 on its idle window at TT, with the limits' 16.5 mW for the RAMs added.
 
+Views
+-----
+
+``make views`` wrote the hand-off views of this build, and ``make handoff``
+copied the committed set into ``views/`` (commit b17ac49). The GDS and SPEF
+files stay build products, and ``scripts/view_digest.py`` identified them as
+follows, each checksum the SHA-256 with the dates left out. The three SPEF
+files are equal.
+
+========================  ============  =================================================================
+File                      Bytes         SHA-256 without dates
+========================  ============  =================================================================
+``glarus_cfr.gds``        70,691,270    42c41d40b54d3d19b9e7ca74d312a5b31ed6a9c530c5ab258b1b02195c748a52
+``glarus_cfr_max.spef``   67,453,347    588135e58c8aa1efa0bf1a5a6c99accd03e5109d886c225b57a0eb43fdc41d1c
+``glarus_cfr_nom.spef``   67,453,347    588135e58c8aa1efa0bf1a5a6c99accd03e5109d886c225b57a0eb43fdc41d1c
+``glarus_cfr_min.spef``   67,453,347    588135e58c8aa1efa0bf1a5a6c99accd03e5109d886c225b57a0eb43fdc41d1c
+========================  ============  =================================================================
+
 Worst setup paths
 -----------------
 

@@ -60,8 +60,10 @@ one open: the mutants check catches 24 of 30 against a bar of 26. Six
 survivors change no port value, and the seventh changes a product by 2 where
 the locked bench has no case that shows it (specification, section 8). That
 item and the open-gate reference of the gating equivalence stand in
-`signoff/pending`. The project's own checks passed on the same database, `make check-views` passed on its views, and `signoff run --release` ended `SIGNOFF FAIL` on the mutants item alone, with all nine faults caught. The figures above are recorded in
-`runs/signoff.csv`.
+`signoff/pending`. The project's own checks passed on the same database,
+`make check-views` passed on its views, and `signoff run --release` ended
+`SIGNOFF FAIL` on the mutants item alone, with all nine faults caught. The
+figures above are recorded in `runs/signoff.csv`.
 
 Release 1.1 is not made yet. Its layout was built from commit 946cfca, and
 the RTL was changed after it (commit 703f240) so that Icarus can compile it.
@@ -119,11 +121,12 @@ platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
 Python 3.11, and KLayout's Python module (`$PYTHON_EXE`) for `check-views`.
 
 Where the sign-off command can't judge an item, an own check stands in, and
-`signoff/pending` says so: the mutants whose equivalence proof stops at its
-time limit are covered by the own check `gating-equivalence`. The command
-also refuses a tighter `[limits] ir_drop_pct` in `signoff/glarus_cfr.toml`
-as a restated bar, although its help allows tightening, so a `[[goal]]` on
-`ir_drop_pct` holds the block's 2.25% share instead.
+`signoff/pending` says so: the mutant that holds a clock-gate enable open,
+whose equivalence proof stops at the command's time limit, is covered by the
+own check `gating-equivalence`. The command also refuses a tighter
+`[limits] ir_drop_pct` in `signoff/glarus_cfr.toml` as a restated bar,
+although its help allows tightening, so a `[[goal]]` on `ir_drop_pct` holds
+the block's 2.25% share instead.
 
 ## Test
 
