@@ -747,8 +747,9 @@ scan_out has a false path with the same reason. Both are timed in shift mode.
 Mutants that the bench does not catch
 -------------------------------------
 
-The sign-off mutants check draws 30 mutants over the RTL, and on the RTL of
-release 1.1 the bench catches 24 of them, against a bar of 26. Three others
+The sign-off mutants check draws 30 mutants over the RTL, and on the RTL
+with the multiplier forms of section 7.2 the bench catches 24 of them,
+against a bar of 26. Three others
 are proved equivalent by the command and one is set aside by its rules. The
 miss stands in signoff/pending. Six of the seven survivors change no port
 value in any cycle, so no port-level simulation without delays can show

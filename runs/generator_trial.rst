@@ -6,7 +6,7 @@ Trial synthesis with four pulse generators
 ==========================================
 
 The block was synthesized once with ``NUM_PULSE_GEN`` = 4 and the multiplier
-forms of release 1.1, to size a derivative with a fourth generator. The trial
+forms of section 7.2 of the specification, to size a derivative with a fourth generator. The trial
 is not released, and the RTL keeps three generators. It ran at commit
 2639170 with the flow's synthesis and the block's settings, and then the
 project's outline calculation on the same netlist::
@@ -18,7 +18,7 @@ Cells by unit
 -------------
 
 The cells of each unit are given in the following table, beside the
-synthesis of release 1.1 with three generators (Multiplier Study run
+synthesis with three generators (Multiplier Study run
 record, whole block).
 
 ===================================  ============  ============  ========

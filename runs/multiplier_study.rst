@@ -387,7 +387,7 @@ Not checked
 
 No variant alone was placed or routed, and the isolated timing has no wire
 load or clock tree. Coverage, mutants, equivalence and the netlist checks of
-the whole block are in the build record of release 1.1.
+the whole block are in the run record of the sixth routed build.
 
 Register port and control
 -------------------------
