@@ -144,9 +144,9 @@ checkout with an empty HOME it passed in 40.5 minutes on commit 9f94334, on
 an otherwise idle machine, with the larger netlist of release 1.0. On
 commit 946cfca it ran for 32.3 minutes at low priority beside a routing run
 and failed in the four-state reset check, which Icarus could not compile;
-commit 703f240 fixed the RTL. The aim of 20 minutes is not met,
-because synthesis and placement alone took 25 to 35 minutes on the netlist
-of release 1.0.
+commit 703f240 fixed the RTL. On commit 83e00c5 it passed in 29.5 minutes
+at low priority beside the sign-off runs of the sixth build. The aim of 20
+minutes is not met, most of it in synthesis and placement.
 
 ## Build
 
