@@ -89,7 +89,7 @@ every data-path bank (the requirements' clock gating throughout), and the
 multiplier forms (the synthesis report). The frozen outline is a 203.04 x
 103.68 um die (21,051 um2) and a 198.72 x 99.36 um core (19,745 um2), sized
 for 52.8% utilization at the first synthesis. A trial synthesis with four
-generators gives 47,722 cells, 47.4% of that outline
+generators gives 48,062 cells, 47.7% of that outline
 ([generator_trial](runs/generator_trial.rst)).
 
 The design is a single flat level, so there is no timing across a hierarchy
