@@ -19,7 +19,7 @@ register port on ``clk_cfg`` while the carrier is muted.
 
 The block is hardened flat on ASAP7 as the single level ``glarus_cfr``. It
 runs at 1.125 GHz (889 ps) at the SS corner (0.63 V, 100 C) with 5% on-chip
-variation, and holds eight SRAM macros and about 62,000 standard cells.
+variation, and holds eight SRAM macros and about 44,000 standard cells.
 ``NUM_PULSE_GEN`` was set to 3 from the first synthesis (section 7.1).
 
 The main figures are listed in the following table.
@@ -627,17 +627,17 @@ Detector, gain index     xi^2 + xq^2                                      square
 In the predistorter the sample's sum and difference are made once at stage
 69 and shared by the three taps, and each tap's gain sum is added behind
 the RAM read data ahead of the gain register. The cells of each unit at the
-flow's synthesis are given in the following table.
+flow's synthesis of release 1.1 are given in the following table.
 
 ======================================  ======  ========  =====
 Unit                                    Cells   Estimate  Ratio
 ======================================  ======  ========  =====
 Pulse generators (3) and canceller      12,182  13,500    0.90
-Predistorter                            20,009  22,000    0.91
+Predistorter                            20,349  22,000    0.92
 Detector, selector and dispatch          4,188   6,000    0.70
 Coefficient unit                         4,794   4,500    1.07
 Register port and control                2,418   1,500    1.61
-Total                                   43,591  52,000    0.84
+Total                                   43,931  52,000    0.84
 ======================================  ======  ========  =====
 
 The register port and control stays above its estimate. Its 657
@@ -834,4 +834,8 @@ Commit     Change                                      Reason
 784d222    the predistorter's complex products as      estimate of 52,000, most of
            three real products, in the same            the excess in the multipliers
            stages (section 7.2)
+703f240    Each 3:2 compressor of the Booth tree and   failing test: Icarus takes no
+           the complex multiplier as two functions,    output argument of a function,
+           one for the sum row and one for the         so the four-state reset check
+           carry row, with the same expressions        did not compile
 =========  ==========================================  ==============================
