@@ -6,16 +6,16 @@ glarus_cfr,bench_latency_cycles,74
 glarus_cfr,bench_samples_per_cycle,1
 glarus_cfr,bench_traffic_end_ns,43933
 glarus_cfr,bench_traffic_start_ns,41202
-glarus_cfr,cell_area_um2,6218.36
+glarus_cfr,cell_area_um2,6238.07
 glarus_cfr,core_area_um2,19744.8
 glarus_cfr,die_area_um2,21051.2
 glarus_cfr,excepted_endpoints,392
 glarus_cfr,exceptions,18
-glarus_cfr,hold_slack_ns,0.011625
+glarus_cfr,hold_slack_ns,0.013051
 glarus_cfr,max_delays_ns,0.889
 glarus_cfr,period_ns,0.889
-glarus_cfr,power_mw,71.7584
-glarus_cfr,setup_slack_ns,0.017659
-glarus_cfr,synth_cells,43591
+glarus_cfr,power_mw,71.8652
+glarus_cfr,setup_slack_ns,0.026291
+glarus_cfr,synth_cells,43931
 glarus_cfr,timed_endpoints,18221
-glarus_cfr,wire_length_um,218109
+glarus_cfr,wire_length_um,223171
