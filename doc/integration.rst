@@ -91,8 +91,8 @@ The models leave out the following, and the SoC must allow for each.
   derates cells and nets by 5% and the RAM cells by 10%.
 * The early clock-to-output. Each output has one clock-to-output arc, the
   late one. The early clock-to-output of the routed netlist is shorter by up
-  to 14 ps at SS and 7 ps at FF at the compared data outputs, and by up to
-  21 ps at SS and 12 ps at FF at the scan outputs (section 6). Hold at an input that a
+  to 11 ps at SS and 6 ps at FF at the compared data outputs, and by up to
+  23 ps at SS and 14 ps at FF at the scan outputs (section 6). Hold at an input that a
   block output drives must be checked with that much less delay.
 * Corner figures of the RAMs. The RAM views are typical only, so every
   figure that rests on a RAM path is an estimate at every corner.
@@ -102,31 +102,34 @@ The models leave out the following, and the SoC must allow for each.
 
 The block's port budgets count from the mean arrival of its own clock tree,
 so the SoC clock tree must deliver ``clk_core`` and ``clk_cfg`` to the pins
-with the latency that the timing models give. Hold is closed inside the block
-with a margin of 15 ps at FF, because flat timing at the SoC can read a
-block's internal hold 4 to 6 ps worse than the block alone. The RAM clock
+with the latency that the timing models give. The flow repairs hold inside
+the block to a margin of 15 ps at FF, and sign-off reads +13.1 ps at FF on
+the release 1.1 build, because flat timing at the SoC can read a block's
+internal hold 4 to 6 ps worse than the block alone. The RAM clock
 pins are sinks of the block's own ``clk_core`` tree and need nothing from the
 SoC.
 
 The insertion delay from each clock pin to the block's sinks is given in ps
-in the following table, for the fifth routed build (commit 1a8bc15). It was
-measured on the routed database with its extracted parasitics and without
-derates, in one session for each corner (``make clock-tree``). The spread
-among the clk_core flip-flops comes from 37 gated trees balanced against a
-small ungated one.
+in the following table, for the release 1.1 build (built from commit
+c4b3b13). It was measured on the routed database with its extracted
+parasitics and without derates, in one session for each corner
+(``make clock-tree``). The spread among the clk_core flip-flops comes from
+37 gated trees balanced against a small ungated one. Each RAM clock pin is
+fed ahead of the clock gate nearest to it, so the RAMs lie within the
+flip-flops' spread.
 
 ======  ========  ==========  ========  ========  ========
 Corner  Clock     Sinks            Min      Mean       Max
 ======  ========  ==========  ========  ========  ========
-SS      clk_core  flip-flops     238.4     263.2     303.8
-SS      clk_core  RAMs           269.2     283.2     297.7
-SS      clk_cfg   flip-flops     114.2     119.8     130.8
-TT      clk_core  flip-flops     175.6     195.1     225.5
-TT      clk_core  RAMs           200.0     210.7     220.9
-TT      clk_cfg   flip-flops      84.6      88.9      97.1
-FF      clk_core  flip-flops     139.9     156.6     180.9
-FF      clk_core  RAMs           160.8     170.0     178.0
-FF      clk_cfg   flip-flops      67.5      71.2      78.0
+SS      clk_core  flip-flops     235.7     259.8     300.0
+SS      clk_core  RAMs           242.4     254.9     261.1
+SS      clk_cfg   flip-flops     110.9     117.9     129.6
+TT      clk_core  flip-flops     175.5     192.7     228.2
+TT      clk_core  RAMs           179.3     189.4     196.1
+TT      clk_cfg   flip-flops      82.0      87.3      96.0
+FF      clk_core  flip-flops     141.3     154.7     187.3
+FF      clk_core  RAMs           143.5     152.2     159.2
+FF      clk_cfg   flip-flops      65.5      69.8      76.8
 ======  ========  ==========  ========  ========  ========
 
 The block's own SDC counts each port budget from the clock arrival at the
@@ -138,16 +141,16 @@ sign-off derates, so the delays at SS equal those of sign-off. At TT and FF
 the clock arrives earlier, and the hand-off files are then stricter than
 sign-off by the difference. The clocks must be propagated, as in sign-off.
 ``make views`` resolves the budgets in one session for each mode on the
-routed database and its SS SPEF. The arrivals and budgets of the fifth routed
-build (commit 1a8bc15) are given in ps in the following table.
+routed database and its SS SPEF. The arrivals and budgets of the release 1.1
+build are given in ps in the following table.
 
 =====  ========  ======  ======  ======  ================  ================
 Mode   Clock     Mean    Late    Early   Input -max        Output -max
 =====  ========  ======  ======  ======  ================  ================
-func   clk_core  257.55  276.29  238.81  400 to 676.29     355 to 78.71
-func   clk_cfg   117.07  122.34  105.11  2000 to 2122.34   2000 to 1877.66
-shift  clk_core  270.22  287.95  252.43  5000 to 5287.95   5000 to 4712.05
-shift  clk_cfg   112.61  121.13  104.16  5000 to 5121.13   5000 to 4878.87
+func   clk_core  254.53  273.24  235.83  400 to 673.24     355 to 81.76
+func   clk_cfg   115.27  120.04  103.23  2000 to 2120.04   2000 to 1879.96
+shift  clk_core  263.44  279.86  246.80  5000 to 5279.86   5000 to 4720.14
+shift  clk_cfg   110.42  118.65  102.27  5000 to 5118.65   5000 to 4881.35
 =====  ========  ======  ======  ======  ================  ================
 
 In func mode ``scan_en`` and ``test_mode`` must be held at 0. The func
@@ -223,16 +226,16 @@ a reset pin must stay low for at least three edges of its clock.
 
 In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 10 ns. Each of the 16 chains runs from ``scan_in[k]`` to ``scan_out[k]`` in
-one clock domain. The chains of the fifth routed build (commit 1a8bc15),
-traced on its routed database by the own check ``scan-shift``, are given in
-the following table. An inverting chain delivers the complement of the bit
+one clock domain. The chains of the release 1.1 build, traced on its routed
+database by ``scripts/write_scan_chains.tcl``, are given in the following
+table. An inverting chain delivers the complement of the bit
 shifted in.
 
 ===================================  ========  ==========  =============
 Chains                               Clock     Flip-flops  Polarity
 ===================================  ========  ==========  =============
-0, 1, 3, 5, 6, 8, 10, 11, 13         clk_core  333         inverting
-2, 4, 7, 9, 12, 14                   clk_core  334         non-inverting
+0 to 2, 4 to 6, 8 to 10, 12, 13      clk_core  278         non-inverting
+3, 7, 11, 14                         clk_core  279         inverting
 15                                   clk_cfg   140         non-inverting
 ===================================  ========  ==========  =============
 
@@ -257,7 +260,7 @@ cell        ``cell``, chain number, position, inversions from the scan input to
 
 A flip-flop holds the bit driven at ``scan_in[k]`` when its inversion count is
 even and the complement when it is odd, and a bit reaches ``scan_out[k]``
-complemented when the chain's count is odd. The chains of the fifth routed
+complemented when the chain's count is odd. The chains of the release 1.1
 build hold no inverter between flip-flops, so every count equals the number
 of SDFH cells passed.
 
@@ -265,7 +268,7 @@ The SoC chains the instances by connecting ``scan_out[k]`` of one instance to
 ``scan_in[k]`` of the next, so that every SoC chain stays in one clock domain.
 It times these connections with the shift-mode models. Their arcs count from
 the block's clock pins and so include the block's own clock insertion. The
-arcs of the fifth routed build are given in ps in the following table,
+arcs of the release 1.1 build are given in ps in the following table,
 for ideal clock pins, scan inputs without a driver and 10 fF on the scan
 outputs. The early clock-to-output is that of the routed netlist, because the
 models keep only the late one (section 1).
@@ -274,18 +277,18 @@ models keep only the late one (section 1).
 Corner  Chains  Setup at         Hold at          Clock-to-output  Clock-to-output
                 scan_in          scan_in          late, model      early, netlist
 ======  ======  ===============  ===============  ===============  ===============
-SS      0-14    -127.1 to -71.0  136.4 to 182.0   345.0 to 495.1   333.4 to 476.4
-SS      15      4.1              28.2             226.2            216.7
-FF      0-14    -77.4 to -32.8   67.1 to 103.8    199.9 to 296.1   194.4 to 283.3
-FF      15      -6.4             26.0             125.4            121.0
+SS      0-14    -111.4 to -72.0  121.5 to 159.3   391.3 to 484.6   380.7 to 455.5
+SS      15      5.8              27.1             228.4            219.6
+FF      0-14    -76.7 to -43.2   74.0 to 98.8     224.6 to 274.6   220.6 to 264.0
+FF      15      -4.9             24.1             126.1            122.3
 ======  ======  ===============  ===============  ===============  ===============
 
 The hold slack at ``scan_in[k]`` of the next instance is the early
 clock-to-output of ``scan_out[k]``, plus the SoC's wire delay, minus the hold
 arc of ``scan_in[k]``, minus the time by which the clock reaches the next
 instance's pin after the driving instance's pin. With equal clock arrivals and
-no wire, the slack at FF is at least 92.7 ps on the clk_core chains (chain 6)
-and 95.0 ps on the clk_cfg chain. Setup is no concern at the 10 ns shift clock.
+no wire, the slack at FF is at least 134.0 ps on the clk_core chains (chain 2)
+and 98.1 ps on the clk_cfg chain. Setup is no concern at the 10 ns shift clock.
 
 For timing the block's netlist, the project's shift constraints give every
 scan port 5000 ps of input or output delay and a minimum of 0 ps, counted from
@@ -335,8 +338,8 @@ Late clock-to-output            -5 to +5
 Early clock-to-output           -5 to +30
 ==============================  ================
 
-The results of the views of the fifth routed build (commit 1a8bc15) are
-given in ps in the following table. The LEF, GDS and model checks passed on
+The results of the views of the release 1.1 build are given in ps in the
+following table. The LEF, GDS and model checks passed on
 them. The check failed once before, on a copy of the views of an earlier
 build with one west pin moved 2 um off the edge and one scan_in hold arc of
 ``glarus_cfr_shift_ff.lib`` raised by 10%. It does not judge the SPEF against
@@ -346,24 +349,26 @@ the layout or the GDS below its top cell.
 Model                        Ports   Setup, hold   Late clock-to-    Early clock-to-
                                                    output            output
 ===========================  ======  ============  ================  ================
-``glarus_cfr_ss.lib``        13      0.00          -1.11 to -0.50    +7.66 to +13.41
-``glarus_cfr_tt.lib``        13      0.00          -1.08 to -0.46    +4.71 to +9.32
-``glarus_cfr_ff.lib``        13      0.00          -1.07 to -0.47    +3.08 to +6.74
-``glarus_cfr_shift_ss.lib``  32      0.00          -0.70 to -0.54    +7.21 to +17.14
-``glarus_cfr_shift_ff.lib``  32      0.00 to 0.01  -0.63 to -0.51    +3.17 to +9.14
+``glarus_cfr_ss.lib``        13      0.00          -1.00 to -0.51    +7.11 to +10.91
+``glarus_cfr_tt.lib``        13      0.00          -0.97 to -0.48    +4.44 to +7.37
+``glarus_cfr_ff.lib``        13      0.00          -0.97 to -0.49    +2.89 to +5.48
+``glarus_cfr_shift_ss.lib``  32      0.00          -0.70 to -0.46    +6.56 to +22.13
+``glarus_cfr_shift_ff.lib``  32      0.00          -0.64 to -0.49    +2.82 to +13.11
 ===========================  ======  ============  ================  ================
 
 The SDC check passes on this build. The 16 func-mode and 12 shift-mode port
 bounds show no difference from the project SDC's at the reports' 0.01 ps. The
 SDC sessions run in OpenROAD, whose timer resolved the budgets and also times
-the block at sign-off. The standalone OpenSTA (version 3.1.0) puts the mean
-clk_core arrival in shift mode 0.38 ps later and picks another register
-nearest it. With that timer the project SDC gives clk_core scan budgets 0.52
-ps (late) and 0.40 ps (early) from the hand-off SDC's, while the func-mode
-budgets match within 0.22 ps. A timer other than OpenROAD's can therefore
-place the resolved budgets that far from sign-off's. The check failed as
-intended on a copy of these views whose shift clk_core input budget was raised
-by 1 ps, and before on a copy of an earlier build's views whose
+the block at sign-off. On the fifth routed build (commit 1a8bc15), the
+standalone OpenSTA (version 3.1.0) put the mean clk_core arrival in shift
+mode 0.38 ps later and picked another register nearest it. With that timer
+the project SDC gave clk_core scan budgets 0.52 ps (late) and 0.40 ps
+(early) from the hand-off SDC's, while the func-mode budgets matched within
+0.22 ps. A timer other than OpenROAD's can therefore place the resolved
+budgets that far from sign-off's. That comparison was not repeated on the
+release 1.1 build. The check failed as intended on a copy of the fifth
+build's views whose shift clk_core input budget was raised by 1 ps, and
+before on a copy of an earlier build's views whose
 ``glarus_cfr.sdc`` still sourced the helper. In shift mode it frees
 ``scan_en`` in both sessions, as for the models, because with the gates on
 every data-path bank the ports of chains 0, 1 and 15 are otherwise untimed.
