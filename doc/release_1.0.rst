@@ -61,7 +61,7 @@ The GDS and SPEF files of the release run are identified by the sizes and
 checksums given in the following table. Each checksum is the SHA-256 of the
 file with its dates left out (the BGNLIB and BGNSTR dates of the GDS, the
 ``*DATE`` line of the SPEF), as printed by ``scripts/view_digest.py``
-(Release checks of release 1.0). The three SPEF files are equal.
+(Release Checks run record). The three SPEF files are equal.
 
 ========================  ============  =================================================================
 File                      Bytes         SHA-256 without dates
@@ -125,7 +125,7 @@ those of the fifth routed build. The project's own checks passed.
 mutants item alone, and all nine faults, the six release ones among them,
 were caught. ``make check-views`` passed on the views of that build. Its
 final GDS equals that of the fifth routed build record by record with the
-dates left out (9,132,440 records, Release checks of release 1.0).
+dates left out (9,132,440 records, Release Checks run record).
 
 5. Known weaknesses and listed misses
 =====================================
@@ -159,7 +159,7 @@ The following items are open in this release.
 * Clock gates: the RTL's wrapper names ICGx1 and the flow swaps it for ICGx3,
   so the netlist and the RTL differ in gate size (equivalence passes). The
   gating equivalence was run on this release over 36 seeds of a million
-  cycles (Release checks of release 1.0). 35 seeds gave equal ports. Seed 22
+  cycles (Release Checks run record). 35 seeds gave equal ports. Seed 22
   differed, because the check's open-gate reference holds the register
   bridge's hold gate open although that gate is the only load enable of the
   request bundle, and with that gate kept the seed gave equal ports. The

@@ -1,9 +1,9 @@
 .. ---------------------------------------------------------------------------
-.. release_checks.rst    Release checks of release 1.0
+.. release_checks.rst    Release checks of releases 1.0 and 1.1
 .. ---------------------------------------------------------------------------
 
-Release checks of release 1.0
-=============================
+Release Checks
+==============
 
 Three checks behind the Glarus-CFR Release 1.0 note had been run once by
 hand and were not in the repository: the enumeration that shows mutant 22
@@ -253,6 +253,41 @@ LEF alone, since the check compares Liberty figures and not the comment.
 
 The release 1.0 views are not committed. The release that follows fills
 ``views/`` with ``make handoff`` from its own build.
+
+Release 1.1
+-----------
+
+The enumeration and the long gating comparison were run again in the clone
+of the release 1.1 build (commit c4b3b13, whose RTL is that of release
+1.1), by ``make saturate-enumeration`` and ``make gating-equivalence-long``
+at low priority beside the build. The sign-off draw of this RTL has the
+same change of ``round_saturate`` as its mutant 26, bit 17 of
+``value + offset`` forced to 1.
+
+::
+
+    saturate_enumeration: ENUMERATION sums 1048576 saturated_high 491520 saturated_low 491520 differences 0
+    SATURATE ENUMERATION PASS (bit 17: all 1048576 rounded sums give the same result)
+
+    gating_equivalence: built in 48 s
+    gating_equivalence: seed 1: 1000000 clk_core and 222249 clk_cfg cycles equal, 155732 nonzero outputs, 2937 table writes, 35 clk_core and 44 clk_cfg resets, 30 of 37 gates held open (9 s)
+    ...
+    first mismatch on clk_core (cycle, m_axis_tvalid, m_axis_tdata, scan_out)
+      gated: 977747 1 61588000 0000
+      open:  977747 1 f78f8000 0000
+    gating_equivalence: seed 22: port traces differ
+    GATING EQUIVALENCE FAIL
+
+The script stops at the first seed that differs, so seeds 23 to 36 were run
+by the same script with ``GATING_SEEDS`` set to them::
+
+    GATING EQUIVALENCE PASS (14000000 clk_core cycles over seeds 23 24 25 26 27 28 29 30 31 32 33 34 35 36, 195 s)
+
+The result is release 1.0's: 35 of 36 seeds equal, and seed 22 differs at
+the same cycle with the same words, because of the committed reference's
+open hold gate. The run with that gate kept was not repeated on this RTL.
+The GDS and SPEF checksums of release 1.1 are in its build record (Release
+1.1 build), and the GDS record comparison is in its release run record.
 
 Not run or not met
 ------------------
