@@ -19,10 +19,11 @@ delay line in the middle, and the detector and coefficient unit in the west.
 
 ## Targets and results
 
-The routed figures come from the sixth routed build, whose layout was made
-from commit 946cfca in a fresh clone with an empty build folder and signed
-off at commit b17ac49 (see [recovery_build](runs/recovery_build.rst)). The
-multipliers of every unit are Booth or squarer rows in carry-save trees
+Release 1.1 is commit 66fa858. The routed figures come from its build, made
+by `make views` in a fresh clone with an empty build folder and signed off
+by `make signoff SIGNOFF_FLAGS=--record`
+([release_1.1_build](runs/release_1.1_build.rst)). The multipliers of every
+unit are Booth or squarer rows in carry-save trees
 ([multiplier_study](runs/multiplier_study.rst)), and each RAM is clocked
 ahead of its nearest clock gate ([clock_tree_hold](runs/clock_tree_hold.rst)).
 
@@ -31,14 +32,14 @@ ahead of its nearest clock gate ([clock_tree_hold](runs/clock_tree_hold.rst)).
 | Throughput | 1 sample per cycle | 1.0 | bench `workload` |
 | Latency, constant | at most 80 cycles | 74 on RTL, synthesized and final netlist | bench `workload`, own check `netlist-latency` |
 | Peaks cancelled per 64 samples | NUM_PULSE_GEN (3 to 5) | 3, none dropped at capacity | bench `workload` |
-| Standard cells | about 52,000 (limit 104,000) | 43,591 synthesized, 44,287 placed | sign-off `size`, `placement` |
-| Outline | 2:1 at 53% | frozen 198.72 x 99.36 um core, sized at 52.8% on the first synthesis; 42.7% at this synthesis, 45.7% routed | sign-off `goals`, own check `check-floorplan` |
-| Setup at SS with OCV | met | +17.7 ps func, met in shift | sign-off `slack` |
-| Hold at SS, TT and FF | met | +11.6 ps worst (FF), +22.7 ps TT, +39.0 ps SS, met in shift | sign-off `slack` |
-| Selector loop at SS with OCV | met within the SLVT cap | +257.9 ps, all LVT | `scripts/selector_loop.tcl` on the sign-off SPEF |
+| Standard cells | about 52,000 (limit 104,000) | 43,931 synthesized, 44,171 placed | sign-off `size`, `placement` |
+| Outline | 2:1 at 53% | frozen 198.72 x 99.36 um core, sized at 52.8% on the first synthesis; 43.0% at this synthesis, 45.8% routed | sign-off `goals`, own check `check-floorplan` |
+| Setup at SS with OCV | met | +26.3 ps func, met in shift | sign-off `slack` |
+| Hold at SS, TT and FF | met | +13.1 ps worst (FF), +22.5 ps TT, +37.7 ps SS, met in shift | sign-off `slack` |
+| Selector loop at SS with OCV | met within the SLVT cap | +289.2 ps, all LVT | `scripts/selector_loop.tcl` on the sign-off SPEF |
 | SLVT share | at most 28% of cells | 0.2% | own check `cell-mix` |
-| Static IR drop | 3% per rail, 2.25% for the block | VDD 1.59%, VSS 1.92%, fed at the SoC's M8 crossings | sign-off `ir`, `goals` |
-| Clock skew, insertion (SS) | RAM pins within the flip-flops' spread, slew 60 ps at TT | flip-flops 232.7 to 291.0 ps, RAMs 239.7 to 287.0 ps | own check `clock-tree` |
+| Static IR drop | 3% per rail, 2.25% for the block | VDD 1.59%, VSS 1.93%, fed at the SoC's M8 crossings | sign-off `ir`, `goals` |
+| Clock skew, insertion (SS) | RAM pins within the flip-flops' spread, slew 60 ps at TT | flip-flops 235.7 to 300.0 ps, RAMs 242.4 to 261.1 ps | own check `clock-tree` |
 | Clock gating | throughout | 4,066 of 4,320 flip-flops behind 37 gates; idle power 46.2 mW | own checks `gating-share`, `gating-equivalence`, `make power-windows` |
 | Scan | 16 chains, clk_core chains within 5% | 15 of 278 to 279, one of 140; shift simulation passes | own check `scan-shift` |
 | Reset assertion | no asynchronous edge on a data pin or gate enable | none, on synthesized and final netlists | own check `reset-paths` |
@@ -50,47 +51,44 @@ ahead of its nearest clock gate ([clock_tree_hold](runs/clock_tree_hold.rst)).
 Figures resting on the RAMs' typical-only Liberty views (RAM paths, power
 and IR drop) are estimates. The RAM views charge power on every clock edge
 whatever the enable, so the RAMs' 28.3 mW shows in idle periods too. Power
-at TT on the workload is 71.8 mW at sign-off (81.7 mW in release 1.0).
+at TT on the workload is 71.9 mW at sign-off (81.7 mW in release 1.0).
 
 ## Status
 
-The block is not signed off. On the sixth build the sign-off command ended
-`SIGNOFF OPEN` with 29 checks passed, the committed views among them, and
-one open: the mutants check catches 24 of 30 against a bar of 26. Six
+The block is not signed off. On the release 1.1 build the sign-off command
+ended `SIGNOFF OPEN` with 29 checks passed, the committed views among them,
+and one open: the mutants check catches 24 of 30 against a bar of 26. Six
 survivors change no port value, and the seventh changes a product by 2 where
 the locked bench has no case that shows it (specification, section 8). That
 item and the open-gate reference of the gating equivalence stand in
 `signoff/pending`. The project's own checks passed on the same database,
 `make check-views` passed on its views, and `signoff run --release` ended
 `SIGNOFF FAIL` on the mutants item alone, with all nine faults caught. The
-figures above are recorded in `runs/signoff.csv`.
+figures above
+are recorded in `runs/signoff.csv`.
 
-Release 1.1 is not made yet. Its layout was built from commit 946cfca, and
-the RTL was changed after it (commit 703f240) so that Icarus can compile it.
-The sign-off run's equivalence check passed between that RTL and the built
-netlist, but a build from the changed RTL, its record and the release run
-in a fresh clone have not been run, and the views in `views/` are those of
-the sixth build.
+The release run, `make signoff` in a fresh clone of commit 66fa858 with an
+empty build folder, had not ended when this was written, and its record is
+not yet in `runs/`.
 
-Release 1.0 is commit 5ee1b4f, and its note, `doc/release_1.0.rst`, lists
-what is delivered, the figures and every known weakness and listed miss. It
-is released without sign-off. Its release run ended `SIGNOFF OPEN` with 29
-checks passed and the mutants item open, and `signoff run --release` on
-that build ended `SIGNOFF FAIL` on the mutants item alone
-([release_run](runs/release_run.rst)). The checks that its note once called
-one-off are scripts now and were run on it
-([release_checks](runs/release_checks.rst)). Releases are named by their
-commit, because the repository carries no tags.
+Release 1.1 is commit 66fa858, and its note, `doc/release_1.1.rst`, lists
+what is delivered, the figures, the changes from release 1.0 and every known
+weakness and listed miss. Release 1.0 is commit 5ee1b4f, with its note in
+`doc/release_1.0.rst`. Both are released without sign-off. Releases are
+named by their commit, because the repository carries no tags. The checks
+that the release 1.0 note once called one-off are scripts now and were run
+on both releases ([release_checks](runs/release_checks.rst)).
 
 The RTL is frozen at commit 39d4565 (`doc/specification.rst`, section 9),
-with three changes since, listed there with their reasons: two flip-flops
+with four changes since, listed there with their reasons: two flip-flops
 that align each reset's assertion (review finding DR-12), the clock gates on
-every data-path bank (the requirements' clock gating throughout), and the
-multiplier forms (the synthesis report). The frozen outline is a 203.04 x
-103.68 um die (21,051 um2) and a 198.72 x 99.36 um core (19,745 um2), sized
-for 52.8% utilization at the first synthesis. A trial synthesis with four
-generators gives 48,062 cells, 47.7% of that outline
-([generator_trial](runs/generator_trial.rst)).
+every data-path bank (the requirements' clock gating throughout), the
+multiplier forms (the synthesis report), and the compressors written as
+functions that Icarus compiles (the four-state reset check). The frozen
+outline is a 203.04 x 103.68 um die (21,051 um2) and a 198.72 x 99.36 um
+core (19,745 um2), sized for 52.8% utilization at the first synthesis. A
+trial synthesis with four generators gives 48,062 cells, 47.7% of that
+outline ([generator_trial](runs/generator_trial.rst)).
 
 The design is a single flat level, so there is no timing across a hierarchy
 to report beyond the sign-off run's own.
