@@ -23,7 +23,7 @@ which is release 1.1.
 Sign-off
 --------
 
-The sign-off command ended as follows, with its own output folder.
+The sign-off command ended as follows.
 
 ::
 
