@@ -120,8 +120,9 @@ Python 3.11, and KLayout's Python module (`$PYTHON_EXE`) for `check-views`.
 
 Where the sign-off command can't judge an item, an own check stands in, and
 `signoff/pending` says so: the mutant that holds a clock-gate enable open,
-whose equivalence proof stops at the command's time limit, is covered by the
-own check `gating-equivalence`. The command also refuses a tighter
+whose equivalence proof stops at the command's time limit, has the own check
+`gating-equivalence` as its stand-in, which compares the ports with most
+gates held open. The command also refuses a tighter
 `[limits] ir_drop_pct` in `signoff/glarus_cfr.toml` as a restated bar,
 although its help allows tightening, so a `[[goal]]` on `ir_drop_pct` holds
 the block's 2.25% share instead.
