@@ -224,5 +224,6 @@ The following items are open in this release.
   and never placed.
 * Sign-off configuration: a tightened ``[limits] ir_drop_pct`` is refused
   by the command as a restated bar, so a goal holds the block's 2.25% share.
-* CI: ``.ci/run`` took 29.5 minutes in its last timed run, over its aim of
-  20, most of it in synthesis and placement.
+* CI: ``.ci/run`` passed in 34.1 minutes on commit 82954f1, at the lowest
+  priority beside the release run, and in 29.5 minutes on commit 83e00c5,
+  over its aim of 20 minutes, most of it in synthesis and placement.

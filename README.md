@@ -144,8 +144,10 @@ an otherwise idle machine, with the larger netlist of release 1.0. On
 commit 946cfca it ran for 32.3 minutes at low priority beside a routing run
 and failed in the four-state reset check, which Icarus could not compile;
 commit 703f240 fixed the RTL. On commit 83e00c5 it passed in 29.5 minutes
-at low priority beside the sign-off runs of the sixth build. The aim of 20
-minutes is not met, most of it in synthesis and placement.
+at low priority beside the sign-off runs of the sixth build, and on commit
+82954f1 in 34.1 minutes at the lowest priority beside the release run's
+detailed routing. The aim of 20 minutes is not met, most of it in synthesis
+and placement.
 
 ## Build
 
