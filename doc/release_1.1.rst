@@ -74,7 +74,8 @@ Item                            Content
 ==============================  ==============================================
 
 The GDS, the netlist and the SPEF files are build products of
-``make views``. The GDS and SPEF files of the release build are identified
+``make views`` and are not committed, as the requirements keep netlists,
+GDS and SPEF out of the repository. The GDS and SPEF files of the release build are identified
 by the sizes and checksums given in the following table, each the SHA-256
 of the file with its dates left out, as printed by
 ``scripts/view_digest.py``. The three SPEF files are equal.
