@@ -170,8 +170,13 @@ Total                                   63,213       43,931       52,000    0.84
 ==============
 
 ``make signoff`` in a fresh clone checked out at commit 66fa858, with an
-empty build folder, had not ended when this note was written, and its
-record is not yet in ``runs/``.
+empty build folder, ended ``SIGNOFF OPEN`` with 30 checks passed and the
+mutants item open, in 189 minutes. The ``rebuilt`` check found the nine
+committed views equal to the views that it wrote, and the record check
+found all 22 main figures equal to ``runs/signoff.csv``. The project's own
+checks passed. Its GDS and SPEF files have the sizes and dateless checksums
+of section 2, so its GDS equals the release build's record by record with
+the dates left out (Release 1.1 run from a fresh clone).
 
 ``signoff run signoff/glarus_cfr.toml --release`` on the release build ended
 ``SIGNOFF FAIL`` on the mutants item alone, with 30 checks passed. All nine

@@ -11,3 +11,4 @@ release_1.0,5ee1b4f (fresh clone; make signoff end to end),route and sign-off,10
 clock_tree_hold,102e5ce with the clock tree and hold change (from the release 1.0 placed database),global route,-0.5,-1.6,15.3,0,,8754,59,RAM clocks ahead of the nearest gate; no dummy loads; hold repaired again at 0.65 of the layer capacitance; sign-off estimate hold FF +14.9 setup SS +15.9 (release +3.4 and +7.7); 1252 hold buffer cells (1485); not routed
 sixth_routed,946cfca layout (fresh clone; continued at c190386 from the clock tree; signed off at b17ac49),route and sign-off,17.7,0,11.6,0,0,6218,45.7,SIGNOFF OPEN: 29 passed with record; mutants 24 of 30 open (pending); own checks pass; 43591 synthesized cells (63213); hold buffers 858 top level (830) and 1500 in all (1490); 71.8 mW (81.7)
 release_1.1_build,c4b3b13 (fresh clone; make views end to end; signed off at 26a90e2 with make signoff SIGNOFF_FLAGS=--record),route and sign-off,26.3,0,13.1,0,0,6238,45.8,SIGNOFF OPEN: 29 passed with record; mutants 24 of 30 open (pending); rebuilt 9 of 9; own checks pass; 43931 synthesized cells; hold buffers 826 top level (830) and 1254 in all; 71.9 mW; 138 min to views
+release_1.1_run,66fa858 (fresh clone; make signoff end to end),route and sign-off,26.3,0,13.1,0,0,6238,45.8,SIGNOFF OPEN: 30 passed with record 22 of 22 and rebuilt 9 of 9; mutants 24 of 30 open (pending); own checks pass; GDS and SPEF equal the release build without dates; 189 min beside a CI run

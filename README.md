@@ -68,8 +68,11 @@ figures above
 are recorded in `runs/signoff.csv`.
 
 The release run, `make signoff` in a fresh clone of commit 66fa858 with an
-empty build folder, had not ended when this was written, and its record is
-not yet in `runs/`.
+empty build folder, ended `SIGNOFF OPEN` with 30 checks passed and the
+mutants item open, the committed views and the recorded figures equal to
+its own, and the project's own checks passed. Its GDS and SPEF files equal
+the release build's with the dates left out
+([release_1.1_run](runs/release_1.1_run.rst)).
 
 Release 1.1 is commit 66fa858, and its note, `doc/release_1.1.rst`, lists
 what is delivered, the figures, the changes from release 1.0 and every known
