@@ -66,7 +66,7 @@
       "+test=workload",
       "+test=overload",
       "+test=tables",
-      "+test=reset_core",
+      "+test=reset_core +answer_sweep",
       "+test=reset_cfg",
       "+test=reset_both",
       "+test=control",

@@ -47,6 +47,8 @@ module cfg_bridge (
   logic        local_start;
   logic        remote_start;
   logic        remote_done;
+  logic        core_paused;
+  logic        core_resumed;
   logic        ack_now;
   logic        hold_clk;
   logic [31:0] status_read_data;
@@ -88,11 +90,15 @@ module cfg_bridge (
   // ===========================================================================
 
   // A response seen together with a core reset is not acknowledged. The
-  // request stays up and the core performs it again after the reset.
+  // request is dropped while the core is in reset and raised again after
+  // it, once the response is seen low, because the core takes only a
+  // request that it has seen rise since its own reset.
   assign is_local     = pin_address == ADDR_BRIDGE_STATUS;
   assign local_start  = (state == IDLE) & pin_request & is_local;
   assign remote_start = (state == IDLE) & pin_request & !is_local & !core_in_reset;
-  assign remote_done  = (state == REQUEST) & response_seen & !core_in_reset;
+  assign remote_done  = (state == REQUEST) & request & response_seen & !core_in_reset;
+  assign core_paused  = (state == REQUEST) & core_in_reset;
+  assign core_resumed = (state == REQUEST) & !request & !response_seen & !core_in_reset;
   assign ack_now      = local_start | remote_done;
 
   // States
@@ -133,9 +139,9 @@ module cfg_bridge (
   always_ff @(posedge clk) begin
     if (rst) begin
       request <= 1'b0;
-    end else if (remote_start) begin
+    end else if (remote_start | core_resumed) begin
       request <= 1'b1;
-    end else if (remote_done) begin
+    end else if (remote_done | core_paused) begin
       request <= 1'b0;
     end
   end

@@ -60,6 +60,8 @@ module reg_file #(
 
   state_t                   state;
   logic                     request_seen;
+  logic                     request_armed;
+  logic                     request_new;
   logic                     capture;
   logic                     capture_clk;
   logic                     transfer_write;
@@ -100,7 +102,20 @@ module reg_file #(
     .sync_out (request_seen)
   );
 
-  assign capture = (state == IDLE) & request_seen;
+  // A request is taken only after it has been seen low since the reset.
+  // A level left high across a short core reset belongs to a transfer that
+  // the bridge may already have acknowledged, or that nobody issued at
+  // power-up, and the bridge lowers and raises it again if it still wants it.
+  always_ff @(posedge clk) begin
+    if (rst) begin
+      request_armed <= 1'b0;
+    end else if (!request_seen) begin
+      request_armed <= 1'b1;
+    end
+  end
+
+  assign request_new = request_seen & request_armed;
+  assign capture     = (state == IDLE) & request_new;
 
   // The bundle is held while the request is high, so it is taken once,
   // when the synchronized request is first seen.
@@ -173,7 +188,7 @@ module reg_file #(
     end else begin
       case (state)
         IDLE: begin
-          if (request_seen) begin
+          if (request_new) begin
             state <= DECODE;
           end
         end

@@ -269,6 +269,7 @@ module glarus_cfr_tb;
     real budget;
     wait (loaded);
     budget = (samples + 4000) * period_ns + transfers * (60.0 + 12.0 * period_ns) + 10000.0;
+    if ($test$plusargs("answer_sweep")) budget = budget + SWEEP_BUDGET_NS;
     #(budget);
     fail($sformatf("watchdog: run did not end within %0.0f ns", budget));
     finish_run();
@@ -906,6 +907,7 @@ module glarus_cfr_tb;
     end
 
     wait (stream_done);
+    if ($test$plusargs("answer_sweep")) run_answer_sweep();
     $display("%0d cycles checked, %0d valid samples out, %0d register transfers, %0d CTRL landings checked",
              cycle, checked_valid, transfers, ctrl_landings_checked);
     if (reads_before_reset + reads_after_reset > 0 && (reads_before_reset == 0 || reads_after_reset == 0))
@@ -915,6 +917,240 @@ module glarus_cfr_tb;
     $display("FIGURE cycles %0d", cycle);
     finish_run();
   end
+
+  // =========================================================================
+  // Transfers answered just before a clk_core reset
+  // =========================================================================
+
+  // With +answer_sweep the run ends with register transfers whose answer
+  // meets a clk_core reset. rst_core_n falls at SWEEP_FALLS points spread
+  // from the core's answer to the second clk_cfg edge after it, and stays
+  // low for each of the pulse lengths below.
+  localparam int  SWEEP_FALLS     = 12;
+  localparam int  SWEEP_PULSES    = 6;
+  localparam int  SWEEP_KINDS     = 3;
+  localparam real SWEEP_BUDGET_NS = 200000.0;
+
+  localparam logic [13:0] ADDR_CTRL          = 14'h0001;
+  localparam logic [13:0] ADDR_THRESHOLD     = 14'h0003;
+  localparam logic [13:0] ADDR_BRIDGE_STATUS = 14'h3FFF;
+  localparam logic [31:0] CTRL_RESET         = 32'h0000_0005;
+  localparam logic [31:0] CTRL_UNMUTED       = 32'h0000_0003;
+  localparam logic [31:0] CTRL_PENDING       = 32'h0000_0002;
+  localparam logic [31:0] THRESHOLD_RESET    = 32'h00FF_FFFF;
+  localparam logic [31:0] BRIDGE_SEEN_ONLY   = 32'h0000_0002;
+
+  int    sweep_pulse_ps [SWEEP_PULSES] = '{300, 700, 1500, 3000, 4500, 6000};
+  string sweep_kind_name [SWEEP_KINDS] = '{"unmuting CTRL write", "THRESHOLD write", "THRESHOLD read"};
+
+  int sweep_acknowledged [SWEEP_KINDS];
+  int sweep_performed    [SWEEP_KINDS];
+  int sweep_skipped      = 0;
+  logic [31:0] read_data_of_sweep = '0;
+  bit sweep_unmuted      = 0;
+
+  // register access from an idle port
+  task automatic sweep_access(input bit write, input logic [13:0] address, input logic [31:0] data,
+                              output logic [31:0] word);
+    bit acked;
+    bit aborted;
+    while (!port_idle()) #(1.0);
+    transfer(write, address, data, 0, 0, acked, aborted);
+    word = acked ? read_data : 32'hDEAD_0000;
+  endtask
+
+  // BRIDGE_STATUS until CORE_IN_RESET reads 0
+  task automatic sweep_wait_core(output logic [31:0] status);
+    status = 32'h1;
+    for (int poll = 0; poll < 16 && status[0] !== 1'b0; poll++) sweep_access(0, ADDR_BRIDGE_STATUS, '0, status);
+    if (status[0] !== 1'b0) fail("BRIDGE_STATUS.CORE_IN_RESET did not clear after the clk_core reset");
+  endtask
+
+  // One transfer, answered by the core at clk_core edge 4, with rst_core_n
+  // falling at point fall_step of the span from that answer to the second
+  // clk_cfg edge after it. A clk_cfg edge between the answer and the fall
+  // gives cfg_ack at clk_cfg edge 3 after the answer. The reset then loses
+  // an acknowledged write, and an acknowledged read returns the word read
+  // before it. Any other transfer is performed once after the reset.
+  task automatic answer_meets_core_reset(input int kind, input int fall_step, input int pulse_ps,
+                                         input logic [31:0] word_before, input logic [31:0] word_new);
+    bit          write;
+    logic [13:0] address;
+    logic [31:0] data;
+    logic [31:0] word;
+    logic [31:0] status;
+    logic [31:0] want;
+    bit          placed;
+    bit          loose;
+    bit          acked;
+    bit          aborted;
+    bit          edge_between;
+    bit          acked_at_answer;
+    real         request_ns;
+    real         first_edge;
+    real         answer_ns;
+    real         edge_after;
+    real         edge_third;
+    real         fall_ns;
+    real         rise_ns;
+    string       label;
+    string       register_name;
+
+    write         = kind != 2;
+    address       = kind == 0 ? ADDR_CTRL : ADDR_THRESHOLD;
+    register_name = kind == 0 ? "CTRL" : "THRESHOLD";
+    data    = kind == 0 ? CTRL_UNMUTED : (kind == 1 ? word_new : 32'h0);
+
+    // muted set-up, the THRESHOLD write also waits out the drain
+    if (sweep_unmuted) sweep_access(1, ADDR_CTRL, CTRL_RESET, word);
+    sweep_unmuted = 0;
+    sweep_access(1, ADDR_THRESHOLD, word_before, word);
+
+    // clock phase with the answer and both clk_cfg edges clear of each other
+    while (!port_idle()) #(1.0);
+    placed = 0;
+    for (int attempt = 0; attempt < 8 && !placed; attempt++) begin
+      if (attempt > 0) #(CFG_PERIOD);
+      if (cfg_edge_distance($realtime) < 0.1) #(0.2);
+      request_ns = next_cfg_edge($realtime) + CFG_PERIOD;
+      first_edge = last_core_edge_ns + period_ns * ($floor((request_ns - last_core_edge_ns) / period_ns) + 1.0);
+      if (first_edge - request_ns < 0.1 || request_ns - (first_edge - period_ns) < 0.1) continue;
+      answer_ns  = first_edge + (REGISTER_EDGE - 1) * period_ns;
+      edge_after = next_cfg_edge(answer_ns);
+      if (edge_after - answer_ns < 0.2) continue;
+      fall_ns = answer_ns + 0.1 + (edge_after + CFG_PERIOD - answer_ns - 0.2) * fall_step / (SWEEP_FALLS - 1);
+      if (fall_ns > edge_after - 0.1 && fall_ns < edge_after + 0.1) fall_ns = edge_after + 0.15;
+      placed = 1;
+    end
+    if (!placed) begin
+      sweep_skipped++;
+      return;
+    end
+    edge_third = edge_after + 2.0 * CFG_PERIOD;
+
+    fork
+      transfer(write, address, data, 0, 0, acked, aborted);
+      begin
+        to_core_edge(REGISTER_EDGE, loose);
+        if (loose || $realtime > answer_ns + 0.01 || $realtime < answer_ns - 0.01)
+          fail($sformatf("%s: clk_core edge 4 at %0.3f ns, placed at %0.3f ns",
+                         sweep_kind_name[kind], $realtime, answer_ns));
+        #(fall_ns - $realtime);
+        rst_core_n = 1'b0;
+        #(pulse_ps / 1000.0);
+        rst_core_n = 1'b1;
+        rise_ns    = $realtime;
+      end
+    join
+
+    read_data_of_sweep = read_data;
+    edge_between       = edge_after <= fall_ns;
+    acked_at_answer = acked && ack_ns > edge_third && ack_ns < edge_third + CFG_PERIOD;
+    label = $sformatf("%s, rst_core_n %0.2f ns after the answer for %0d ps", sweep_kind_name[kind],
+                      fall_ns - answer_ns, pulse_ps);
+    if (edge_between && !acked_at_answer)
+      fail($sformatf("%s: not acknowledged at clk_cfg edge 3 after the answer", label));
+    if (!edge_between && acked && ack_ns < rise_ns)
+      fail($sformatf("%s: acknowledged with no clk_cfg edge between the answer and the reset", label));
+    if (edge_between) sweep_acknowledged[kind]++;
+    else sweep_performed[kind]++;
+
+    // the register after the reset
+    sweep_wait_core(status);
+    if (kind == 2) begin
+      want = edge_between ? word_before : THRESHOLD_RESET;
+      if (acked && read_data_of_sweep !== want)
+        fail($sformatf("%s: cfg_rdata %08h, expected %08h", label, read_data_of_sweep, want));
+    end
+    sweep_access(0, address, '0, word);
+    if (kind == 0) want = edge_between ? CTRL_RESET : CTRL_UNMUTED;
+    else if (kind == 1) want = edge_between ? THRESHOLD_RESET : word_new;
+    else want = THRESHOLD_RESET;
+    if (word !== want)
+      fail($sformatf("%s: %s reads %08h after the reset, expected %08h", label,
+                     register_name, word, want));
+    if (kind == 0 && word[0] !== 1'b1) sweep_unmuted = 1;
+  endtask
+
+  // A CTRL write whose request is up when both pins fall, just after the
+  // bridge raises it, released in the shortest documented sequence. The core
+  // leaves reset with the request still high, as at power-up, and must not
+  // perform it. cfg_ack stays low and every register holds its reset value.
+  task automatic both_resets_over_request(input bit core_first);
+    bit          acked;
+    bit          aborted;
+    logic [31:0] status;
+    logic [31:0] word;
+    string       order;
+
+    order = core_first ? "rst_core_n released first" : "rst_cfg_n released first";
+    if (sweep_unmuted) sweep_access(1, ADDR_CTRL, CTRL_RESET, word);
+    sweep_unmuted = 0;
+    while (!port_idle()) #(1.0);
+    if (cfg_edge_distance($realtime) < 0.1) #(0.2);
+    fork
+      transfer(1, ADDR_CTRL, CTRL_PENDING, F_ABORT, 0, acked, aborted);
+      begin
+        repeat (2) @(posedge clk_cfg);
+        #(0.1);
+        rst_core_n = 1'b0;
+        rst_cfg_n  = 1'b0;
+        if (core_first) begin
+          repeat (3) @(posedge clk_core);
+          #(0.05);
+          rst_core_n = 1'b1;
+          repeat (3) @(posedge clk_cfg);
+          #(0.1);
+          rst_cfg_n = 1'b1;
+        end else begin
+          repeat (3) @(posedge clk_cfg);
+          #(0.1);
+          rst_cfg_n = 1'b1;
+          repeat (3) @(posedge clk_core);
+          #(0.05);
+          rst_core_n = 1'b1;
+        end
+      end
+    join
+    if (acked) fail($sformatf("both resets, %s: the pending CTRL write was acknowledged", order));
+
+    sweep_wait_core(status);
+    if (status !== BRIDGE_SEEN_ONLY)
+      fail($sformatf("both resets, %s: BRIDGE_STATUS reads %08h, expected %08h", order, status, BRIDGE_SEEN_ONLY));
+    sweep_access(0, ADDR_CTRL, '0, word);
+    $display("both resets over a pending CTRL write, %s: CTRL %08h, BRIDGE_STATUS %08h", order, word, status);
+    if (word !== CTRL_RESET)
+      fail($sformatf("both resets, %s: CTRL reads %08h, expected %08h", order, word, CTRL_RESET));
+    if (word[0] !== 1'b1) sweep_unmuted = 1;
+    sweep_access(0, ADDR_THRESHOLD, '0, word);
+    if (word !== THRESHOLD_RESET)
+      fail($sformatf("both resets, %s: THRESHOLD reads %08h, expected %08h", order, word, THRESHOLD_RESET));
+  endtask
+
+  task automatic run_answer_sweep();
+    int          trial;
+    logic [31:0] word_before;
+    logic [31:0] word_new;
+
+    trial = 0;
+    for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      for (int pulse = 0; pulse < SWEEP_PULSES; pulse++) begin
+        for (int fall_step = 0; fall_step < SWEEP_FALLS; fall_step++) begin
+          trial++;
+          word_before = 32'h0050_0000 + 32'(trial) * 32'h0000_1111;
+          word_new    = 32'h00A0_0000 + 32'(trial) * 32'h0000_0101;
+          answer_meets_core_reset(kind, fall_step, sweep_pulse_ps[pulse], word_before, word_new);
+        end
+      end
+      $display("answer sweep, %s: %0d acknowledged before the reset, %0d performed after it",
+               sweep_kind_name[kind], sweep_acknowledged[kind], sweep_performed[kind]);
+      if (sweep_acknowledged[kind] == 0 || sweep_performed[kind] == 0)
+        fail($sformatf("answer sweep, %s: one outcome only", sweep_kind_name[kind]));
+    end
+    if (sweep_skipped > 0) fail($sformatf("answer sweep: %0d transfers found no clock phase", sweep_skipped));
+    both_resets_over_request(1);
+    both_resets_over_request(0);
+  endtask
 
   // =========================================================================
   // Figures of the sustained run
