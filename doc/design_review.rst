@@ -220,14 +220,20 @@ The findings are listed in the following table.
        read-data register were cleared by the reset, the bridge could capture
        zero or a mix of bits one clk_cfg edge later.
      - medium
-     - The read-data register has no reset and loads only on a performed
-       transfer, so it cannot change under the bridge. The interface states
+     - The read-data register has no reset and loads only when the core
+       performs a request. The core takes a request only after it has seen
+       it low since its own reset, and the bridge lowers and raises again a
+       request that a clk_core reset meets before its acknowledge, so the
+       word cannot change while the bridge samples it. The interface states
        the outcome: acknowledged with the word read before the reset when a
        clk_cfg edge comes between the answer and the fall, else read again
        after the reset.
      - Bench run ``reset_core``: ten reads of THRESHOLD, CTRL and a gain word
-       with the pin falling 1, 2 and 3 cycles after the answer, cfg_rdata
-       checked exactly.
+       with the pin falling 1, 2 and 3 cycles after the answer, and the
+       answer sweep at the end of the run (a CTRL write, a THRESHOLD write
+       and a THRESHOLD read, the pin falling at 12 points from the answer to
+       the second clk_cfg edge after it for 0.3 to 6 ns), with cfg_rdata and
+       the register read back after the reset checked exactly.
    * - DR-20
      - The register map gave PULSEk at 0x1100 + 0x100 k, so PULSE1 fell at
        0x1200 and a bench written from it loaded the wrong generator.
@@ -273,4 +279,9 @@ RTL already behaved as the fix states.
 
 The clock gates on every data-path bank (specification, section 6.4) were
 added after that review, for the requirements' clock gating throughout, and
-have not been reviewed independently.
+have not been reviewed independently. Nor has the change to the register
+bridge's handshake after a clk_core reset (specification, section 6.2), in
+which the core takes a request only after it has seen it low since its own
+reset and the bridge lowers and raises again a request that the reset meets
+before its acknowledge, with the power-up rule of the integration notes,
+section 4, that goes with it.

@@ -205,8 +205,9 @@ following order.
 1. Start ``clk_core`` and ``clk_cfg`` with both reset pins low and with
    ``test_mode`` and ``scan_en`` at 0.
 2. Hold each reset pin low until at least the third rising edge of its
-   clock. The ports of a domain are undefined until that edge and hold their
-   reset values from it on.
+   clock, and ``rst_core_n`` also until the third rising edge of
+   ``clk_cfg``. The ports of a domain are undefined until that edge and hold
+   their reset values from it on.
 3. Release ``rst_cfg_n`` and ``rst_core_n``, in either order. The domains
    leave reset independently.
 4. Read BRIDGE_STATUS until CORE_IN_RESET is 0. Every other register access
@@ -214,12 +215,21 @@ following order.
    bypassed.
 5. Load the tables and THRESHOLD while muted, then write CTRL.
 
+Until the clk_cfg reset reaches the register bridge at the third edge of
+``clk_cfg``, the bridge's flip-flops hold power-up values and can raise a
+request with an arbitrary request bundle. The core takes a request only after
+it has seen the request low since its own reset, but a bridge whose power-up
+state lowers and raises the request before that edge could still pass it, so
+the core must not leave reset earlier.
+
 ``m_axis_tvalid`` stays low from the reset until the first sample processed
 after it leaves the output register. A clk_core reset during operation
 returns CTRL and THRESHOLD to their reset values, while the tables keep their
 contents, so software must wait for CORE_IN_RESET to clear and write
 THRESHOLD and CTRL again (the Glarus-CFR Interface, section 6). In test mode
-a reset pin must stay low for at least three edges of its clock.
+a reset pin must stay low for at least three edges of its clock, and
+``rst_core_n`` must also be low at a rising edge of ``clk_cfg``, or the
+bridge does not see the reset (Glarus-CFR Specification, section 6.2).
 
 5. Scan chains and shift timing
 ===============================

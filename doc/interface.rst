@@ -71,19 +71,35 @@ up to and including that edge, so the next transfer is built only from
 samples taken after it.
 
 The bridge passes the request to clk_core with a four-phase handshake through
-two-stage synchronizers and returns the response the same way. The transfer
-times are given in the following table, from the edge that samples cfg_req
-to the edge that samples cfg_ack. A table-set access can be held longer
-(section 6).
+two-stage synchronizers and returns the response the same way. After a
+register or table access the bridge waits for the core's response to fall
+before it takes the next request. The port is therefore idle from the second
+clk_cfg edge after the edge that samples cfg_ack of such an access, and from
+the first edge after the edge that samples cfg_ack of a BRIDGE_STATUS
+access. A request first sampled one edge earlier, at the edge right after a
+register or table access, takes one cycle more than from an idle port.
 
-=============================  ==============  =====================
-Access                         clk_cfg cycles  clk_core cycles used
-=============================  ==============  =====================
-BRIDGE_STATUS                  2               none
-Register                       5               4
-Table, not held                6               6
-Back to back, cfg_req held     7 each
-=============================  ==============  =====================
+The transfer times are given in the following table. From an idle port they
+are counted from the edge that samples cfg_req to the edge that samples
+cfg_ack. Back to back, with cfg_req held (see above), they are counted
+between the edges that sample cfg_ack of the previous transfer and of this
+one. A table-set access can be held longer (section 6).
+
+=============================  ==========  ==================  ==================  ===========
+Access                         Idle port   Back to back after  Back to back after  clk_core
+                                           register or table   BRIDGE_STATUS       cycles used
+=============================  ==========  ==================  ==================  ===========
+BRIDGE_STATUS                  2           4                   3                   none
+Register or unlisted address   5           7                   6                   4
+Table-set while MUTE = 0       5           7                   6                   4
+Table, not held                6           8                   7                   6
+=============================  ==========  ==================  ==================  ===========
+
+clk_cfg may run at any frequency up to 250 MHz. The cycle counts in this
+section are those at 250 MHz. At a slower clk_cfg the register and
+BRIDGE_STATUS counts stay the same, while a table access can take one cycle
+less (5 cycles with clk_cfg at 13 ns, 5 or 6 at 5 ns). The edge table below
+holds at any allowed frequency.
 
 The edges at which a transfer from an idle port acts are given in the
 following table. Each edge is counted on the clock named from the event in
@@ -118,7 +134,8 @@ edges before D.
 ===============
 
 Addresses are word addresses. The map is given in the following table. An
-address not listed reads 0 and ignores writes, and is acknowledged.
+address not listed reads 0 and ignores writes, and is acknowledged with the
+register time (section 3).
 
 ===============  ===================  ======  ===========================================
 Address          Name                 Access  Description
@@ -162,8 +179,12 @@ Specification, section 6.2).
 Unused bits read 0. Registers have no read side effects. W1C bits are
 cleared by writing 1. CORE_IN_RESET follows rst_core_n through a clk_cfg
 synchronizer, so it rises up to 3 clk_cfg cycles after the pin falls and
-falls up to 5 clk_cfg cycles after the pin rises. A PULSEk window with k of
-NUM_PULSE_GEN or more is an unlisted address.
+falls up to 5 clk_cfg cycles after the pin rises. CORE_RESET_SEEN is set in
+every clk_cfg cycle in which CORE_IN_RESET is 1, so a clear while
+CORE_IN_RESET is 1 has no effect. A BRIDGE_STATUS read returns both bits as
+the bridge holds them just before clk_cfg edge 2 of its transfer, the edge
+that sets cfg_ack. A PULSEk window with k of NUM_PULSE_GEN or more is an
+unlisted address.
 
 5. Table words
 ==============
@@ -188,15 +209,16 @@ as given in the following table.
 =================================================  =========================================
 Case                                               Outcome
 =================================================  =========================================
-Table-set write while CTRL.MUTE = 0                dropped, STATUS.TABLE_LOCKED set, acknowledged
-Table-set read while CTRL.MUTE = 0                 returns 0, acknowledged
+Table-set write while CTRL.MUTE = 0                dropped, STATUS.TABLE_LOCKED set, acknowledged with the register time
+Table-set read while CTRL.MUTE = 0                 returns 0, acknowledged with the register time
 Table-set access in the cycle after MUTE is set    held until the last unmuted sample leaves
 Table access and data path read, same RAM, cycle   table access wins, only muted samples in flight
 CTRL write while a table access is held            waits behind it, transfers are in order
-Access while clk_core's domain is in reset         held, except BRIDGE_STATUS, which answers
+Access while clk_core's domain is in reset         held by the bridge while CORE_IN_RESET is 1, except BRIDGE_STATUS, which answers
 Access in the first cycle after clk_core reset     performed once after the reset ends
 Transfer in flight when clk_core resets            performed once after the reset ends
-Transfer answered just before clk_core resets      acknowledged, or performed again after it
+Transfer answered just before clk_core resets      acknowledged and its effect lost, or performed once after the reset ends
+Transfer in flight when both domains reset         stays performed if the core performed it before its reset, else dropped, no cfg_ack
 Table access held when clk_cfg resets              performed or abandoned by edge D, no cfg_ack
 Access performed when clk_cfg resets               stays performed, no cfg_ack
 Access in the first cycle after clk_cfg reset      performed normally
@@ -232,16 +254,39 @@ takes a request from a sample of the port at edge 5 or later, once the
 core's response is low. Each count grows by one edge when the pin changes
 within the setup or recovery window of an edge.
 
+An access issued while CORE_IN_RESET is 1 is held by the bridge, which
+raises its request at the first clk_cfg edge that finds CORE_IN_RESET at 0.
+The core takes a request only after it has seen the request low since its
+own reset, so a request level left over from before a clk_core reset is never
+performed. While CORE_IN_RESET is 1 the bridge also lowers the request of a
+transfer that it has not acknowledged, and raises it again at the first
+clk_cfg edge that finds both CORE_IN_RESET and its synchronized copy of the
+core's response at 0. Such a transfer is then performed once after the reset,
+with the core's times of section 3.
+
 A transfer that the core has answered (section 3) when rst_core_n falls is
 acknowledged only when a rising edge of clk_cfg comes after the answer and no
 later than the fall. The bridge's synchronizer then passes the answer before
 it passes the core reset, and cfg_ack follows at clk_cfg edge 3 after the
-answer. A read acknowledged this way returns the whole word that it read
-before the reset. Otherwise the transfer is not acknowledged. Its request
-stays up and the core performs it once more after the reset ends, so a read
-returns the word read then (CTRL and THRESHOLD at their reset values) and a
-write takes effect again. cfg_rdata never carries a zero word or a mix of the
-two readings in place of either.
+answer. The effect of a write acknowledged this way is lost with the reset,
+and a read acknowledged this way returns the whole word that it read before
+the reset. Otherwise the transfer is not acknowledged, and it is performed
+once after the reset ends as above. A read then returns the word read after
+the reset (CTRL and THRESHOLD at their reset values), and a write takes
+effect. The core loads its response word only when it performs a request, and
+the bridge samples that word only while its request is still up, so the word
+cannot change while it is sampled. cfg_rdata never carries a zero word or a
+mix of two readings.
+
+When both domains reset with a transfer in flight and rst_cfg_n falls no
+later than rst_core_n rises, the clk_cfg reset clears the bridge's request
+before the bridge can raise it again. The transfer therefore stays performed
+if the core performed it by clk_core edge 2 after rst_core_n falls, before its
+own reset acts (Glarus-CFR Specification, section 6.2), and is otherwise
+dropped. At power-up the bridge's request and request bundle hold unknown
+values until the clk_cfg reset clears the request at clk_cfg edge 3. The core
+never performs them when the reset sequence of the Glarus-CFR Integration
+Notes, section 4, is kept.
 
 Note 1: the effect of a write acknowledged just before a clk_core reset is
 lost with the reset. Software that resets the core must therefore wait for

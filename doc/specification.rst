@@ -193,7 +193,9 @@ when b - b_last >= 64, where b_last is the base of the last job that it took.
 Its current pulse then ends before the new one begins, so each generator
 holds at most one pending job beside the one it is emitting. A peak that
 finds no free generator passes uncancelled and increments the saturating
-16-bit DROP_COUNT register.
+16-bit DROP_COUNT register. A peak dropped from the window opened at sample
+w is counted at the clk_core edge that starts cycle w + 22 (section 4), and
+a DROP_COUNT write performed at that edge wins.
 
 Because a pulse occupies samples b - 32 to b + 31, two pulses overlap exactly
 when their bases are less than 64 samples apart. Rounded peak centres 64 or
@@ -335,12 +337,15 @@ The scale, pulse and gain tables and the THRESHOLD register form the table
 set. They can be written and read only while CTRL.MUTE is 1:
 
 * A table-set write with MUTE at 0 is dropped and sets STATUS.TABLE_LOCKED.
-  A table-set read with MUTE at 0 returns 0. Both are acknowledged at once.
+  A table-set read with MUTE at 0 returns 0. Both are answered without a
+  table RAM access, with the register time (Glarus-CFR Interface, section 3).
 * With MUTE at 1, a table-set access is held (no acknowledge) until every
   sample that entered with MUTE at 0 has left the output register. The core
   counts 75 cycles from the last cycle in which the input register held
   MUTE = 0, whether or not its sample was valid, so the first table RAM
-  access comes 76 to 77 cycles after that cycle.
+  access comes 76 to 77 cycles after that cycle. A clk_core reset clears the
+  count, so a table-set access after the reset goes ahead at once until MUTE
+  is next cleared.
 
 Each table RAM is single-port. A table access takes its port for one cycle
 ahead of the data path's read. Because only muted samples are in flight
@@ -372,9 +377,10 @@ clk_core     1.125 GHz    889 ps     data path, registers, table access
 clk_cfg      250 MHz      4.0 ns     register port bridge only
 ===========  ===========  =========  ===================================
 
-The clocks are asynchronous. The only signals that cross between them are the
-register bridge's request and response bundles and the resets. RAM clocks
-are never gated.
+The clocks are asynchronous. clk_cfg may also run slower, with the cycle
+counts of the Glarus-CFR Interface, section 3. The only signals that cross
+between them are the register bridge's request and response bundles and the
+resets. RAM clocks are never gated.
 
 6.2 Resets
 ----------
@@ -422,7 +428,10 @@ of its own clock.
 In test mode the bridge's monitor of rst_core_n also loses its asynchronous
 stages and samples the pin only at clk_cfg edges, so a clk_core reset sets
 BRIDGE_STATUS.CORE_RESET_SEEN only when a rising edge of clk_cfg finds
-rst_core_n low.
+rst_core_n low. In test mode rst_core_n must therefore also be low at a
+rising edge of clk_cfg. A shorter pulse is not seen by the bridge, and a
+transfer in flight then waits for a clk_cfg reset, because the core no longer
+takes the request that it saw before its reset.
 
 The effect of each reset is listed in the following table.
 
@@ -439,8 +448,11 @@ rst_core_n alone               Data path, selector, generators, registers and
 rst_cfg_n alone                The bridge drops its request, and cfg_ack is
                                low from edge 3 after the fall. The data path
                                runs on.
-both                           Both of the above. The tables keep their
-                               contents.
+both                           Both of the above, except that a register
+                               transfer that the core has not performed
+                               before its reset acts is dropped when
+                               rst_cfg_n falls no later than rst_core_n
+                               rises. The tables keep their contents.
 =============================  ==============================================
 
 The core performs an access only while its synchronized request is high, and
@@ -448,7 +460,13 @@ abandons a held access as soon as the request falls. A clk_cfg reset
 therefore leaves a held table access unperformed, while an access that the
 core had already performed stays performed and gets no cfg_ack. Once out of
 reset, the bridge waits for the core's response to fall before it takes a
-new request, so the core never sees the next request as the old one.
+new request, so the core never sees the next request as the old one. In the
+same way the core takes a request only after it has seen the request low
+since its own reset. While the core is in reset the bridge lowers the request
+of a transfer that it has not acknowledged, and raises it again once
+CORE_IN_RESET and the core's response are both seen low. Neither side
+therefore acts on a handshake level that it has not seen change since its
+own reset (Glarus-CFR Interface, section 6).
 
 6.3 Modes
 ---------
@@ -838,4 +856,9 @@ Commit     Change                                      Reason
            the complex multiplier as two functions,    output argument of a function,
            one for the sum row and one for the         so the four-state reset check
            carry row, with the same expressions        did not compile
+af79669    The core takes a request only after it has  failing test: a clk_core reset
+           seen it low since its own reset, and the    just after the core's answer
+           bridge lowers and raises again a request    made it perform an
+           that a clk_core reset meets before its      acknowledged write or read a
+           acknowledge (section 6.2)                   second time
 =========  ==========================================  ==============================
