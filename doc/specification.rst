@@ -766,13 +766,12 @@ Mutants that the bench does not catch
 -------------------------------------
 
 The sign-off mutants check draws 30 mutants over the RTL, and on the RTL
-with the multiplier forms of section 7.2 the bench catches 24 of them,
-against a bar of 26. Three others
-are proved equivalent by the command and one is set aside by its rules. The
-miss stands in signoff/pending. Six of the seven survivors change no port
-value in any cycle, so no port-level simulation without delays can show
-them. The seventh changes a product by 2 and is not caught by the locked
-bench. They are listed in the following table with the reason.
+of commit af79669 the bench catches 25 of them, against a bar of 26. Four
+others are proved equivalent by the command and one is set aside by its
+rules. The miss stands in signoff/pending. Five of the six survivors change
+no port value after a reset, so no port-level simulation without delays can
+show them. The sixth changes a product by 2 and is not caught by the locked
+case files. They are listed in the following table with the reason.
 
 ==========  ===============================================  ==========================================
 Mutants     Change                                           Why the bench does not show it
@@ -793,16 +792,12 @@ Mutants     Change                                           Why the bench does 
                                                              a one-edge reset, shorter than any reset
                                                              the pins can give, meets a sample that
                                                              the reset made invalid
-26          bit 17 of the rounded predistorter sum forced    setting that bit cannot move a value
-            to 1 in the compare against +32767 only          across 32767; ``make
-                                                             saturate-enumeration`` checks all 2^20
-                                                             sums (Release Checks run record)
 33          bit 1 of a carry-save sum of tap 0's real        the tap-0 real product grows by 2 when
             product stuck at 1                               that bit is 0, which moves the output
                                                              only where the tap sum lies within 2 of a
                                                              rounding boundary, about one DPD sample
                                                              in 8,192; the bench's cases meet none,
-                                                             and the bench is locked
+                                                             and the case files are locked
 ==========  ===============================================  ==========================================
 
 The own check ``gating-equivalence`` stands in for the mutant of the first
@@ -812,10 +807,12 @@ compares every port in every cycle. Seven gates stay closed in the second
 run, because they are the only load enable of their registers: the
 response gate of the register file, and the job and coefficient gates of
 each generator. The bridge's hold gate is also the only load enable of the
-request bundle, but the locked open-gate model holds it open, so a seed in
-which both resets meet a transfer can differ with no fault in the design
-(seed 22 of the 36-seed run, Release Checks run record). The miss stands in
-signoff/pending.
+request bundle, and the locked open-gate model holds it open, so the bundle
+of the second run can differ after a clk_cfg reset. The core takes the
+bundle only with a request that it has seen rise since its own reset
+(section 6.2), which the bridge raises only over a bundle that both runs
+hold alike, and the 36-seed run of ``make gating-equivalence-long`` finds
+every port equal.
 
 9. RTL freeze
 =============
