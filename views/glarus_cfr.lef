@@ -1545,31 +1545,31 @@ MACRO glarus_cfr
   END VDD
   OBS
     LAYER LVTN ;
-     RECT  0 1.653 203.04 103.68 ;
+     RECT  0 2.029 203.04 103.68 ;
     LAYER LVTP ;
-     RECT  0 1.653 203.04 103.68 ;
+     RECT  0 2.029 203.04 103.68 ;
     LAYER RVTN ;
-     RECT  0 1.653 203.04 103.68 ;
+     RECT  0 2.029 203.04 103.68 ;
     LAYER RVTP ;
-     RECT  0 1.653 203.04 103.68 ;
+     RECT  0 2.029 203.04 103.68 ;
     LAYER SLVTN ;
-     RECT  0 1.653 203.04 103.68 ;
+     RECT  0 2.029 203.04 103.68 ;
     LAYER SLVTP ;
-     RECT  0 1.653 203.04 103.68 ;
+     RECT  0 2.029 203.04 103.68 ;
     LAYER M1 ;
-     RECT  0 1.653 203.04 103.68 ;
+     RECT  0 2.029 203.04 103.68 ;
     LAYER M2 ;
-     RECT  0 1.653 203.04 103.68 ;
+     RECT  0 2.029 203.04 103.68 ;
     LAYER M3 ;
-     RECT  0 1.653 203.04 103.68 ;
+     RECT  0 2.029 203.04 103.68 ;
     LAYER M4 ;
-     RECT  0 1.653 203.04 103.68 ;
+     RECT  0 2.029 203.04 103.68 ;
     LAYER M5 ;
-     RECT  0 1.653 203.04 103.68 ;
+     RECT  0 2.029 203.04 103.68 ;
     LAYER M6 ;
-     RECT  0 1.653 203.04 103.68 ;
+     RECT  0 2.029 203.04 103.68 ;
     LAYER M7 ;
-     RECT  0.000 1.653 203.040 2.151 ;
+     RECT  0.000 2.029 203.040 2.151 ;
      RECT  0.000 101.529 203.040 103.680 ;
      RECT  0.000 2.151 3.888 101.529 ;
      RECT  4.432 2.151 4.592 101.529 ;
