@@ -58,6 +58,49 @@ for {set pass 0} {$pass < 20} {incr pass} {
   }
 }
 
+# ---------------------------------------------------------------------------
+# Slew
+# ---------------------------------------------------------------------------
+
+# Global route's estimate can keep a long net within the slew limit while the
+# routed extraction, which is also sign-off's, puts its far sinks over it.
+# The driver of every such net is swapped to SLVT, which leaves the footprint
+# and the routing as they are.
+sta::redirect_string_begin
+report_check_types -max_slew -violators
+set slew_report [sta::redirect_string_end]
+set slew_drivers {}
+foreach line [split $slew_report "\n"] {
+  if {![regexp {^(\S+)\s+\S+\s+\S+\s+\S+ \(VIOLATED\)} $line -> pin_name]} {
+    continue
+  }
+  set pin [get_pins -quiet $pin_name]
+  if {$pin eq ""} {
+    puts "final_swaps: slew violation on $pin_name, a pin that was not found"
+    continue
+  }
+  foreach driver [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] {
+    set inst [sta::sta_to_db_inst [$driver instance]]
+    if {[lsearch -exact $slew_drivers [$inst getName]] < 0} {
+      lappend slew_drivers [$inst getName]
+    }
+  }
+}
+
+set count 0
+foreach name $slew_drivers {
+  set inst [[ord::get_db_block] findInst $name]
+  set master [[$inst getMaster] getName]
+  if {![regsub {_ASAP7_75t_L$} $master _ASAP7_75t_SL twin]} {
+    continue
+  }
+  $inst swapMaster [$db findMaster $twin]
+  lappend swapped [list $name $twin]
+  incr count
+}
+puts "final_swaps: [llength $slew_drivers] drivers of nets over the slew limit, $count swapped to SLVT"
+report_check_types -max_slew -violators -digits 1
+
 report_worst_slack -max -digits 1
 report_worst_slack -min -digits 1
 if {[sta::worst_slack_cmd min] < 0} {
