@@ -940,11 +940,29 @@ module glarus_cfr_tb;
   localparam logic [31:0] THRESHOLD_RESET    = 32'h00FF_FFFF;
   localparam logic [31:0] BRIDGE_SEEN_ONLY   = 32'h0000_0002;
 
-  int    sweep_pulse_ps [SWEEP_PULSES] = '{300, 700, 1500, 3000, 4500, 6000};
-  string sweep_kind_name [SWEEP_KINDS] = '{"unmuting CTRL write", "THRESHOLD write", "THRESHOLD read"};
+  // Functions in place of small arrays, which the activity dump of make
+  // power-windows would list and its VCD reader cannot take.
+  function automatic int sweep_pulse_ps(input int index);
+    case (index)
+      0:       return 300;
+      1:       return 700;
+      2:       return 1500;
+      3:       return 3000;
+      4:       return 4500;
+      default: return 6000;
+    endcase
+  endfunction
 
-  int sweep_acknowledged [SWEEP_KINDS];
-  int sweep_performed    [SWEEP_KINDS];
+  function automatic string sweep_kind_name(input int kind);
+    case (kind)
+      0:       return "unmuting CTRL write";
+      1:       return "THRESHOLD write";
+      default: return "THRESHOLD read";
+    endcase
+  endfunction
+
+  int sweep_acknowledged = 0;
+  int sweep_performed    = 0;
   int sweep_skipped      = 0;
   logic [31:0] read_data_of_sweep = '0;
   bit sweep_unmuted      = 0;
@@ -1034,7 +1052,7 @@ module glarus_cfr_tb;
         to_core_edge(REGISTER_EDGE, loose);
         if (loose || $realtime > answer_ns + 0.01 || $realtime < answer_ns - 0.01)
           fail($sformatf("%s: clk_core edge 4 at %0.3f ns, placed at %0.3f ns",
-                         sweep_kind_name[kind], $realtime, answer_ns));
+                         sweep_kind_name(kind), $realtime, answer_ns));
         #(fall_ns - $realtime);
         rst_core_n = 1'b0;
         #(pulse_ps / 1000.0);
@@ -1046,14 +1064,14 @@ module glarus_cfr_tb;
     read_data_of_sweep = read_data;
     edge_between       = edge_after <= fall_ns;
     acked_at_answer = acked && ack_ns > edge_third && ack_ns < edge_third + CFG_PERIOD;
-    label = $sformatf("%s, rst_core_n %0.2f ns after the answer for %0d ps", sweep_kind_name[kind],
+    label = $sformatf("%s, rst_core_n %0.2f ns after the answer for %0d ps", sweep_kind_name(kind),
                       fall_ns - answer_ns, pulse_ps);
     if (edge_between && !acked_at_answer)
       fail($sformatf("%s: not acknowledged at clk_cfg edge 3 after the answer", label));
     if (!edge_between && acked && ack_ns < rise_ns)
       fail($sformatf("%s: acknowledged with no clk_cfg edge between the answer and the reset", label));
-    if (edge_between) sweep_acknowledged[kind]++;
-    else sweep_performed[kind]++;
+    if (edge_between) sweep_acknowledged++;
+    else sweep_performed++;
 
     // the register after the reset
     sweep_wait_core(status);
@@ -1134,18 +1152,20 @@ module glarus_cfr_tb;
 
     trial = 0;
     for (int kind = 0; kind < SWEEP_KINDS; kind++) begin
+      sweep_acknowledged = 0;
+      sweep_performed    = 0;
       for (int pulse = 0; pulse < SWEEP_PULSES; pulse++) begin
         for (int fall_step = 0; fall_step < SWEEP_FALLS; fall_step++) begin
           trial++;
           word_before = 32'h0050_0000 + 32'(trial) * 32'h0000_1111;
           word_new    = 32'h00A0_0000 + 32'(trial) * 32'h0000_0101;
-          answer_meets_core_reset(kind, fall_step, sweep_pulse_ps[pulse], word_before, word_new);
+          answer_meets_core_reset(kind, fall_step, sweep_pulse_ps(pulse), word_before, word_new);
         end
       end
       $display("answer sweep, %s: %0d acknowledged before the reset, %0d performed after it",
-               sweep_kind_name[kind], sweep_acknowledged[kind], sweep_performed[kind]);
-      if (sweep_acknowledged[kind] == 0 || sweep_performed[kind] == 0)
-        fail($sformatf("answer sweep, %s: one outcome only", sweep_kind_name[kind]));
+               sweep_kind_name(kind), sweep_acknowledged, sweep_performed);
+      if (sweep_acknowledged == 0 || sweep_performed == 0)
+        fail($sformatf("answer sweep, %s: one outcome only", sweep_kind_name(kind)));
     end
     if (sweep_skipped > 0) fail($sformatf("answer sweep: %0d transfers found no clock phase", sweep_skipped));
     both_resets_over_request(1);
