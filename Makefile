@@ -98,7 +98,7 @@ cts: place
 	$(call stage,cts,place,$(ORFS),$(CTS_VARS),$(CTS_FILES),do-cts)
 
 grt: cts
-	$(call stage,grt,cts,$(ORFS),$(GRT_VARS),flow/grt_hold.tcl,do-5_1_grt)
+	$(call stage,grt,cts,$(ORFS),$(GRT_VARS),flow/grt_prepare.tcl flow/grt_hold.tcl,do-5_1_grt)
 
 route: grt
 	$(call stage,route,grt,$(ORFS),$(ROUTE_VARS),,do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc)

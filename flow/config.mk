@@ -112,7 +112,9 @@ export SETUP_SLACK_MARGIN      = 0
 export MIN_ROUTING_LAYER       = M2
 export MAX_ROUTING_LAYER       = M7
 
-# Hold is repaired again at the extraction's wire loads.
+# High-fanout nets are split before global route's repair, and hold is
+# repaired again at the extraction's wire loads.
+export PRE_GLOBAL_ROUTE_TCL    = $(FLOW_DIR)/grt_prepare.tcl
 export POST_GLOBAL_ROUTE_TCL   = $(FLOW_DIR)/grt_hold.tcl
 
 # ---------------------------------------------------------------------------
