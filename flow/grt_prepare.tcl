@@ -8,3 +8,12 @@
 # repair that follows global route therefore splits every signal net of more
 # than 40 loads, so that no routed tree spans a whole multiplier.
 set_max_fanout 40 [current_design]
+
+# Scan-enable tree
+# Split the same way, the scan-enable tree got 40-load branches whose routed
+# slew reached 336 ps at the SE pins. scan_en is static in both modes, and
+# the tree that placement buffers meets the limit, so it is kept out of the
+# repair.
+set scan_enable_nets [get_nets -of_objects [all_fanout -from [get_ports scan_en] -flat]]
+set_dont_touch $scan_enable_nets
+puts "grt_prepare: [llength $scan_enable_nets] scan-enable nets kept out of the repair"
