@@ -14,6 +14,28 @@ set_max_fanout 40 [current_design]
 # slew reached 336 ps at the SE pins. scan_en is static in both modes, and
 # the tree that placement buffers meets the limit, so it is kept out of the
 # repair.
-set scan_enable_nets [get_nets -of_objects [all_fanout -from [get_ports scan_en] -flat]]
-set_dont_touch $scan_enable_nets
+# The tree is followed from the port through buffers and inverters.
+set block [ord::get_db_block]
+set pending [list [[$block findBTerm scan_en] getNet]]
+set scan_enable_nets {}
+while {[llength $pending] > 0} {
+  set net [lindex $pending 0]
+  set pending [lrange $pending 1 end]
+  if {[lsearch -exact $scan_enable_nets [$net getName]] >= 0} {
+    continue
+  }
+  lappend scan_enable_nets [$net getName]
+  $net setDoNotTouch 1
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {![$iterm isInputSignal] || ![regexp {^(BUF|INV)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    foreach output [$inst getITerms] {
+      if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
+        lappend pending [$output getNet]
+      }
+    }
+  }
+}
 puts "grt_prepare: [llength $scan_enable_nets] scan-enable nets kept out of the repair"
