@@ -585,8 +585,8 @@ Control flags of six units                 43          the registered flags that
                                                        that the tree builder can buffer
 Pulse generator sequence                   60          RAM enables, addresses and tap flags, 20
                                                        per generator
-Register file control                      20          transfer state, drain counter, table
-                                                       enables
+Register file control                      21          transfer state, request flag, drain
+                                                       counter, table enables
 Register bridge registers                  87          port, output and state registers of the
                                                        clk_cfg domain, outside the data path
 =========================================  ==========  ============================================
@@ -766,12 +766,16 @@ Mutants that the bench does not catch
 -------------------------------------
 
 The sign-off mutants check draws 30 mutants over the RTL, and on the RTL
-of commit af79669 the bench catches 25 of them, against a bar of 26. Four
+of commit af79669 the bench catches 24 of them, against a bar of 26. Three
 others are proved equivalent by the command and one is set aside by its
-rules. The miss stands in signoff/pending. Five of the six survivors change
-no port value after a reset, so no port-level simulation without delays can
-show them. The sixth changes a product by 2 and is not caught by the locked
-case files. They are listed in the following table with the reason.
+rules. The command's proof of mutant 26 ends close to its time limit: it
+proved the mutant equivalent in 4.8 s in a run of the function checks
+alone, and stopped undecided in the full sign-off run, so that run counts
+seven survivors. The miss stands in signoff/pending. Six of the seven
+change no port value after a reset, so no port-level simulation without
+delays can show them. The seventh changes a product by 2 and is not caught
+by the locked case files. They are listed in the following table with the
+reason.
 
 ==========  ===============================================  ==========================================
 Mutants     Change                                           Why the bench does not show it
@@ -792,6 +796,10 @@ Mutants     Change                                           Why the bench does 
                                                              a one-edge reset, shorter than any reset
                                                              the pins can give, meets a sample that
                                                              the reset made invalid
+26          bit 17 of the rounded predistorter sum forced    setting that bit cannot move a value
+            to 1 in the compare against +32767 only          across 32767; ``make
+                                                             saturate-enumeration`` checks all 2^20
+                                                             sums (Release Checks run record)
 33          bit 1 of a carry-save sum of tap 0's real        the tap-0 real product grows by 2 when
             product stuck at 1                               that bit is 0, which moves the output
                                                              only where the tap sum lies within 2 of a

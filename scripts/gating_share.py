@@ -83,9 +83,9 @@ UNGATED = (
     ("pulse generator sequence", 60, (
         bank(CFR + r"g_generator\[\d+\]\.u_pulse_generator\.", "read_enable", "read_address", "wait_count",
              "waiting", "first_data", "data_valid", "product_valid", "sum_valid", "tap_valid", "pulse_valid"),)),
-    ("register file control", 20, (
-        bank(r"u_reg_file\.", "state", "drain_count", "response", "scale_table_enable", "gain_table_enable",
-             "pulse_table_enable"),)),
+    ("register file control", 21, (
+        bank(r"u_reg_file\.", "state", "request_armed", "drain_count", "response", "scale_table_enable",
+             "gain_table_enable", "pulse_table_enable"),)),
     ("register bridge registers", 87, (
         bank(r"u_cfg_bridge\.", "pin_request", "pin_write", "pin_address", "pin_write_data", "request",
              "state", "cfg_ack", "cfg_rdata", "core_reset_seen"),)),
