@@ -103,33 +103,35 @@ The models leave out the following, and the SoC must allow for each.
 The block's port budgets count from the mean arrival of its own clock tree,
 so the SoC clock tree must deliver ``clk_core`` and ``clk_cfg`` to the pins
 with the latency that the timing models give. The flow repairs hold inside
-the block to a margin of 15 ps at FF, and sign-off reads +13.1 ps at FF on
-the release 1.1 build, because flat timing at the SoC can read a block's
+the block to a margin of 15 ps at FF, and sign-off reads +13.2 ps at FF on
+the build of commit ceb9970, because flat timing at the SoC can read a block's
 internal hold 4 to 6 ps worse than the block alone. The RAM clock
 pins are sinks of the block's own ``clk_core`` tree and need nothing from the
 SoC.
 
 The insertion delay from each clock pin to the block's sinks is given in ps
-in the following table, for the release 1.1 build (built from commit
-c4b3b13). It was measured on the routed database with its extracted
+in the following table, for the build of commit ceb9970 (RTL of commit
+af79669). It was measured on the routed database with its extracted
 parasitics and without derates, in one session for each corner
 (``make clock-tree``). The spread among the clk_core flip-flops comes from
 37 gated trees balanced against a small ungated one. Each RAM clock pin is
-fed ahead of the clock gate nearest to it, so the RAMs lie within the
-flip-flops' spread.
+fed ahead of the clock gate nearest to it. At TT and FF the RAMs lie within
+the flip-flops' spread. At SS two of them come later than the latest
+flip-flop, by 4.3 ps (GAIN1's RAM) and 1.5 ps (PULSE2's), which the block's
+own clock check reports as a miss.
 
 ======  ========  ==========  ========  ========  ========
 Corner  Clock     Sinks            Min      Mean       Max
 ======  ========  ==========  ========  ========  ========
-SS      clk_core  flip-flops     235.7     259.8     300.0
-SS      clk_core  RAMs           242.4     254.9     261.1
-SS      clk_cfg   flip-flops     110.9     117.9     129.6
-TT      clk_core  flip-flops     175.5     192.7     228.2
-TT      clk_core  RAMs           179.3     189.4     196.1
-TT      clk_cfg   flip-flops      82.0      87.3      96.0
-FF      clk_core  flip-flops     141.3     154.7     187.3
-FF      clk_core  RAMs           143.5     152.2     159.2
-FF      clk_cfg   flip-flops      65.5      69.8      76.8
+SS      clk_core  flip-flops     229.7     255.5     294.0
+SS      clk_core  RAMs           249.4     276.2     298.3
+SS      clk_cfg   flip-flops     112.3     118.5     129.1
+TT      clk_core  flip-flops     170.4     189.2     226.5
+TT      clk_core  RAMs           184.6     204.8     219.5
+TT      clk_cfg   flip-flops      83.3      88.0      95.6
+FF      clk_core  flip-flops     136.6     151.6     187.6
+FF      clk_core  RAMs           147.5     164.1     176.4
+FF      clk_cfg   flip-flops      66.6      70.6      76.7
 ======  ========  ==========  ========  ========  ========
 
 The block's own SDC counts each port budget from the clock arrival at the
@@ -141,16 +143,16 @@ sign-off derates, so the delays at SS equal those of sign-off. At TT and FF
 the clock arrives earlier, and the hand-off files are then stricter than
 sign-off by the difference. The clocks must be propagated, as in sign-off.
 ``make views`` resolves the budgets in one session for each mode on the
-routed database and its SS SPEF. The arrivals and budgets of the release 1.1
-build are given in ps in the following table.
+routed database and its SS SPEF. The arrivals and budgets of the build of
+commit ceb9970 are given in ps in the following table.
 
 =====  ========  ======  ======  ======  ================  ================
 Mode   Clock     Mean    Late    Early   Input -max        Output -max
 =====  ========  ======  ======  ======  ================  ================
-func   clk_core  254.53  273.24  235.83  400 to 673.24     355 to 81.76
-func   clk_cfg   115.27  120.04  103.23  2000 to 2120.04   2000 to 1879.96
-shift  clk_core  263.44  279.86  246.80  5000 to 5279.86   5000 to 4720.14
-shift  clk_cfg   110.42  118.65  102.27  5000 to 5118.65   5000 to 4881.35
+func   clk_core  250.36  267.96  232.80  400 to 667.96     355 to 87.04
+func   clk_cfg   115.87  123.61  105.95  2000 to 2123.61   2000 to 1876.39
+shift  clk_core  242.64  259.18  228.51  5000 to 5259.18   5000 to 4740.82
+shift  clk_cfg   111.86  120.16  103.48  5000 to 5120.16   5000 to 4879.84
 =====  ========  ======  ======  ======  ================  ================
 
 In func mode ``scan_en`` and ``test_mode`` must be held at 0. The func
@@ -236,16 +238,16 @@ bridge does not see the reset (Glarus-CFR Specification, section 6.2).
 
 In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 10 ns. Each of the 16 chains runs from ``scan_in[k]`` to ``scan_out[k]`` in
-one clock domain. The chains of the release 1.1 build, traced on its routed
-database by ``scripts/write_scan_chains.tcl``, are given in the following
+one clock domain. The chains of the build of commit ceb9970, traced on its
+routed database by ``scripts/write_scan_chains.tcl``, are given in the following
 table. An inverting chain delivers the complement of the bit
 shifted in.
 
 ===================================  ========  ==========  =============
 Chains                               Clock     Flip-flops  Polarity
 ===================================  ========  ==========  =============
-0 to 2, 4 to 6, 8 to 10, 12, 13      clk_core  278         non-inverting
-3, 7, 11, 14                         clk_core  279         inverting
+0, 1, 3, 4, 6, 7, 9, 10, 12, 13      clk_core  278         non-inverting
+2, 5, 8, 11, 14                      clk_core  279         inverting
 15                                   clk_cfg   140         non-inverting
 ===================================  ========  ==========  =============
 
@@ -270,15 +272,15 @@ cell        ``cell``, chain number, position, inversions from the scan input to
 
 A flip-flop holds the bit driven at ``scan_in[k]`` when its inversion count is
 even and the complement when it is odd, and a bit reaches ``scan_out[k]``
-complemented when the chain's count is odd. The chains of the release 1.1
-build hold no inverter between flip-flops, so every count equals the number
-of SDFH cells passed.
+complemented when the chain's count is odd. The chains of the build of
+commit ceb9970 hold no inverter between flip-flops, so every count equals the
+number of SDFH cells passed.
 
 The SoC chains the instances by connecting ``scan_out[k]`` of one instance to
 ``scan_in[k]`` of the next, so that every SoC chain stays in one clock domain.
 It times these connections with the shift-mode models. Their arcs count from
 the block's clock pins and so include the block's own clock insertion. The
-arcs of the release 1.1 build are given in ps in the following table,
+arcs of the build of commit ceb9970 are given in ps in the following table,
 for ideal clock pins, scan inputs without a driver and 10 fF on the scan
 outputs. The early clock-to-output is that of the routed netlist, because the
 models keep only the late one (section 1).
@@ -287,18 +289,18 @@ models keep only the late one (section 1).
 Corner  Chains  Setup at         Hold at          Clock-to-output  Clock-to-output
                 scan_in          scan_in          late, model      early, netlist
 ======  ======  ===============  ===============  ===============  ===============
-SS      0-14    -111.4 to -72.0  121.5 to 159.3   391.3 to 484.6   380.7 to 455.5
-SS      15      5.8              27.1             228.4            219.6
-FF      0-14    -76.7 to -43.2   74.0 to 98.8     224.6 to 274.6   220.6 to 264.0
-FF      15      -4.9             24.1             126.1            122.3
+SS      0-14    -117.5 to -75.3  121.6 to 170.2   335.4 to 475.9   325.3 to 458.0
+SS      15      5.6              26.7             223.7            215.0
+FF      0-14    -79.2 to -41.9   74.2 to 100.3    194.2 to 273.4   189.1 to 265.1
+FF      15      -5.0             23.8             123.7            119.7
 ======  ======  ===============  ===============  ===============  ===============
 
 The hold slack at ``scan_in[k]`` of the next instance is the early
 clock-to-output of ``scan_out[k]``, plus the SoC's wire delay, minus the hold
 arc of ``scan_in[k]``, minus the time by which the clock reaches the next
 instance's pin after the driving instance's pin. With equal clock arrivals and
-no wire, the slack at FF is at least 134.0 ps on the clk_core chains (chain 2)
-and 98.1 ps on the clk_cfg chain. Setup is no concern at the 10 ns shift clock.
+no wire, the slack at FF is at least 109.3 ps on the clk_core chains (chain 14)
+and 95.9 ps on the clk_cfg chain. Setup is no concern at the 10 ns shift clock.
 
 For timing the block's netlist, the project's shift constraints give every
 scan port 5000 ps of input or output delay and a minimum of 0 ps, counted from
@@ -348,23 +350,22 @@ Late clock-to-output            -5 to +5
 Early clock-to-output           -5 to +30
 ==============================  ================
 
-The results of the views of the release 1.1 build are given in ps in the
-following table. The LEF, GDS and model checks passed on
-them. The check failed once before, on a copy of the views of an earlier
+The results of the views of the build of commit ceb9970 are given in ps in
+the following table. The LEF, GDS and model checks passed on them. The check failed once before, on a copy of the views of an earlier
 build with one west pin moved 2 um off the edge and one scan_in hold arc of
 ``glarus_cfr_shift_ff.lib`` raised by 10%. It does not judge the SPEF against
 the layout or the GDS below its top cell.
 
-===========================  ======  ============  ================  ================
-Model                        Ports   Setup, hold   Late clock-to-    Early clock-to-
-                                                   output            output
-===========================  ======  ============  ================  ================
-``glarus_cfr_ss.lib``        13      0.00          -1.00 to -0.51    +7.11 to +10.91
-``glarus_cfr_tt.lib``        13      0.00          -0.97 to -0.48    +4.44 to +7.37
-``glarus_cfr_ff.lib``        13      0.00          -0.97 to -0.49    +2.89 to +5.48
-``glarus_cfr_shift_ss.lib``  32      0.00          -0.70 to -0.46    +6.56 to +22.13
-``glarus_cfr_shift_ff.lib``  32      0.00          -0.64 to -0.49    +2.82 to +13.11
-===========================  ======  ============  ================  ================
+===========================  ======  ==============  ================  ================
+Model                        Ports   Setup, hold     Late clock-to-    Early clock-to-
+                                                     output            output
+===========================  ======  ==============  ================  ================
+``glarus_cfr_ss.lib``        13      0.00            -1.32 to -0.50    +6.70 to +12.19
+``glarus_cfr_tt.lib``        13      0.00            -1.27 to -0.49    +4.09 to +8.26
+``glarus_cfr_ff.lib``        13      0.00            -1.25 to -0.50    +2.66 to +6.00
+``glarus_cfr_shift_ss.lib``  32      -0.01 to 0.00   -0.71 to -0.47    +6.46 to +17.21
+``glarus_cfr_shift_ff.lib``  32      0.00            -0.66 to -0.49    +2.83 to +8.54
+===========================  ======  ==============  ================  ================
 
 The SDC check passes on this build. The 16 func-mode and 12 shift-mode port
 bounds show no difference from the project SDC's at the reports' 0.01 ps. The
@@ -376,7 +377,7 @@ the project SDC gave clk_core scan budgets 0.52 ps (late) and 0.40 ps
 (early) from the hand-off SDC's, while the func-mode budgets matched within
 0.22 ps. A timer other than OpenROAD's can therefore place the resolved
 budgets that far from sign-off's. That comparison was not repeated on the
-release 1.1 build. The check failed as intended on a copy of the fifth
+build of commit ceb9970. The check failed as intended on a copy of the fifth
 build's views whose shift clk_core input budget was raised by 1 ps, and
 before on a copy of an earlier build's views whose
 ``glarus_cfr.sdc`` still sourced the helper. In shift mode it frees

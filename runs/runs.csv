@@ -12,3 +12,7 @@ clock_tree_hold,102e5ce with the clock tree and hold change (from the release 1.
 sixth_routed,946cfca layout (fresh clone; continued at c190386 from the clock tree; signed off at b17ac49),route and sign-off,17.7,0,11.6,0,0,6218,45.7,SIGNOFF OPEN: 29 passed with record; mutants 24 of 30 open (pending); own checks pass; 43591 synthesized cells (63213); hold buffers 858 top level (830) and 1500 in all (1490); 71.8 mW (81.7)
 release_1.1_build,c4b3b13 (fresh clone; make views end to end; signed off at 26a90e2 with make signoff SIGNOFF_FLAGS=--record),route and sign-off,26.3,0,13.1,0,0,6238,45.8,SIGNOFF OPEN: 29 passed with record; mutants 24 of 30 open (pending); rebuilt 9 of 9; own checks pass; 43931 synthesized cells; hold buffers 826 top level (830) and 1254 in all; 71.9 mW; 138 min to views
 release_1.1_run,66fa858 (fresh clone; make signoff end to end),route and sign-off,26.3,0,13.1,0,0,6238,45.8,SIGNOFF OPEN: 30 passed with record 22 of 22 and rebuilt 9 of 9; mutants 24 of 30 open (pending); own checks pass; GDS and SPEF equal the release build without dates; 189 min beside a CI run
+bridge_first_build,af79669 (fresh clone; make views end to end),route and sign-off,,,,0,0,,,SIGNOFF FAIL on electrical alone: 27 pins over the 320 ps slew limit at SS and 29 at FF on one 71-load net of the predistorter (worst 329.7 ps); 64 min to views
+bridge_slvt_swap,4abfd37 (same clone; from finish),finish,,,,0,0,,,driver of the net swapped to SLVT; far sinks 317.3 ps at SS and 326.9 ps at FF in the flow's routed session; not signed off
+bridge_fanout,aabe602 (same clone; from global route),route and electrical,,,,0,0,,,fanout limit 40 at the global-route repair; predistorter net passes; 37 SE pins of the split scan-enable tree over at SS (worst 335.9 ps)
+bridge_build,ceb9970 (same clone; from global route; views f5f2fce; signed off with make signoff SIGNOFF_FLAGS=--record),route and sign-off,14.4,0,13.2,0,0,6255,45.9,SIGNOFF OPEN: 29 passed; mutants 24 of 30 open (pending); own checks: clock-tree fails at SS (two RAM clock pins 4.3 and 1.5 ps after the latest flip-flop; pending) and gating-share fixed at 42cdb06; 43876 synthesized cells; 72.1 mW

@@ -19,28 +19,32 @@ delay line in the middle, and the detector and coefficient unit in the west.
 
 ## Targets and results
 
-Release 1.1 is commit 66fa858. The routed figures come from its build, made
-by `make views` in a fresh clone with an empty build folder and signed off
-by `make signoff SIGNOFF_FLAGS=--record`
-([release_1.1_build](runs/release_1.1_build.rst)). The multipliers of every
-unit are Booth or squarer rows in carry-save trees
-([multiplier_study](runs/multiplier_study.rst)), and each RAM is clocked
-ahead of its nearest clock gate ([clock_tree_hold](runs/clock_tree_hold.rst)).
+The routed figures come from the build of commit ceb9970: `make views` in a
+fresh clone of commit af79669 with an empty build folder, taken again from
+global route at commit ceb9970, and signed off there by `make signoff
+SIGNOFF_FLAGS=--record`
+([bridge_reset](runs/bridge_reset.rst)). Its RTL is that of commit af79669,
+in which the register bridge no longer performs a transfer twice across a
+clk_core reset, and its flow splits signal nets of more than 40 loads
+after global route. The multipliers of every unit are Booth or squarer rows
+in carry-save trees ([multiplier_study](runs/multiplier_study.rst)), and
+each RAM is clocked ahead of its nearest clock gate
+([clock_tree_hold](runs/clock_tree_hold.rst)).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.0 | bench `workload` |
 | Latency, constant | at most 80 cycles | 74 on RTL, synthesized and final netlist | bench `workload`, own check `netlist-latency` |
 | Peaks cancelled per 64 samples | NUM_PULSE_GEN (3 to 5) | 3, none dropped at capacity | bench `workload` |
-| Standard cells | about 52,000 (limit 104,000) | 43,931 synthesized, 44,171 placed | sign-off `size`, `placement` |
-| Outline | 2:1 at 53% | frozen 198.72 x 99.36 um core, sized at 52.8% on the first synthesis; 43.0% at this synthesis, 45.8% routed | sign-off `goals`, own check `check-floorplan` |
-| Setup at SS with OCV | met | +26.3 ps func, met in shift | sign-off `slack` |
-| Hold at SS, TT and FF | met | +13.1 ps worst (FF), +22.5 ps TT, +37.7 ps SS, met in shift | sign-off `slack` |
-| Selector loop at SS with OCV | met within the SLVT cap | +289.2 ps, all LVT | `scripts/selector_loop.tcl` on the sign-off SPEF |
+| Standard cells | about 52,000 (limit 104,000) | 43,876 synthesized, 44,326 placed | sign-off `size`, `placement` |
+| Outline | 2:1 at 53% | frozen 198.72 x 99.36 um core, sized at 52.8% on the first synthesis; 45.9% routed | sign-off `goals`, own check `check-floorplan` |
+| Setup at SS with OCV | met | +14.4 ps func, met in shift | sign-off `slack` |
+| Hold at SS, TT and FF | met | +13.2 ps worst (FF), +22.4 ps TT, +36.8 ps SS, met in shift | sign-off `slack` |
+| Selector loop at SS with OCV | met within the SLVT cap | +183.2 ps, all LVT | `scripts/selector_loop.tcl` on the sign-off SPEF |
 | SLVT share | at most 28% of cells | 0.2% | own check `cell-mix` |
-| Static IR drop | 3% per rail, 2.25% for the block | VDD 1.59%, VSS 1.93%, fed at the SoC's M8 crossings | sign-off `ir`, `goals` |
-| Clock skew, insertion (SS) | RAM pins within the flip-flops' spread, slew 60 ps at TT | flip-flops 235.7 to 300.0 ps, RAMs 242.4 to 261.1 ps | own check `clock-tree` |
-| Clock gating | throughout | 4,066 of 4,320 flip-flops behind 37 gates; idle power 46.2 mW | own checks `gating-share`, `gating-equivalence`, `make power-windows` |
+| Static IR drop | 3% per rail, 2.25% for the block | VDD 1.59%, VSS 1.92%, fed at the SoC's M8 crossings | sign-off `ir`, `goals` |
+| Clock skew, insertion (SS) | RAM pins within the flip-flops' spread, slew 60 ps at TT | flip-flops 229.7 to 294.0 ps, RAMs 249.4 to 298.3 ps: two RAMs late (miss, `signoff/pending`) | own check `clock-tree` |
+| Clock gating | throughout | 4,066 of 4,321 flip-flops behind 37 gates; idle power 46.3 mW | own checks `gating-share`, `gating-equivalence`, `make power-windows` |
 | Scan | 16 chains, clk_core chains within 5% | 15 of 278 to 279, one of 140; shift simulation passes | own check `scan-shift` |
 | Reset assertion | no asynchronous edge on a data pin or gate enable | none, on synthesized and final netlists | own check `reset-paths` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
@@ -51,43 +55,48 @@ ahead of its nearest clock gate ([clock_tree_hold](runs/clock_tree_hold.rst)).
 Figures resting on the RAMs' typical-only Liberty views (RAM paths, power
 and IR drop) are estimates. The RAM views charge power on every clock edge
 whatever the enable, so the RAMs' 28.3 mW shows in idle periods too. Power
-at TT on the workload is 71.9 mW at sign-off (81.7 mW in release 1.0).
+at TT on the workload is 72.1 mW at sign-off (71.9 mW in release 1.1).
 
 ## Status
 
-The block is not signed off. On the release 1.1 build the sign-off command
-ended `SIGNOFF OPEN` with 29 checks passed, the committed views among them,
-and one open: the mutants check catches 24 of 30 against a bar of 26. Six
-survivors change no port value, and the seventh changes a product by 2 where
-the locked bench has no case that shows it (specification, section 8). That
-item and the open-gate reference of the gating equivalence stand in
-`signoff/pending`. The project's own checks passed on the same database,
-`make check-views` passed on its views, and `signoff run --release` ended
-`SIGNOFF FAIL` on the mutants item alone, with all nine faults caught. The
-figures above
-are recorded in `runs/signoff.csv`.
+The block is not signed off. On the build of commit ceb9970 the sign-off
+command ended `SIGNOFF OPEN` with 29 checks passed, the committed views
+among them, and one open: the mutants check catches 24 of 30 against a bar
+of 26 (specification, section 8). The project's own checks passed on the
+same database but for the clock check, in which two RAM clock pins come 4.3
+and 1.5 ps after the latest flip-flop at SS, and the gating share, whose
+list lacked the register file's new request flag and passes since commit
+42cdb06. `make check-views` passed on its views. The mutants item and the
+clock check stand in `signoff/pending`, and the figures above are recorded
+in `runs/signoff.csv`. `signoff run --release` was not run on this build,
+and the build was not repeated from a fresh clone at its last commit: its
+placement and clock tree come from the clone of commit af79669, and global
+route onward ran with the later flow scripts ([bridge_reset](runs/bridge_reset.rst)).
 
-The release run, `make signoff` in a fresh clone of commit 66fa858 with an
-empty build folder, ended `SIGNOFF OPEN` with 30 checks passed and the
-mutants item open, the committed views and the recorded figures equal to
-its own, and the project's own checks passed. Its GDS and SPEF files equal
-the release build's with the dates left out
-([release_1.1_run](runs/release_1.1_run.rst)).
+The register bridge of this build takes a register transfer only after the
+core has seen the request low since its own reset, and a clk_core reset that
+meets an unacknowledged transfer makes the bridge raise it again. The
+interface (`doc/interface.rst`, section 6) gives the outcomes, and the
+integration notes (section 4) ask for `rst_core_n` to stay low until the
+third edge of `clk_cfg` at power-up.
 
 Release 1.1 is commit 66fa858, and its note, `doc/release_1.1.rst`, lists
 what is delivered, the figures, the changes from release 1.0 and every known
-weakness and listed miss. Release 1.0 is commit 5ee1b4f, with its note in
+weakness and listed miss. Its register bridge performs a transfer that a
+short clk_core reset meets after the core's answer a second time, which
+this build corrects. Release 1.0 is commit 5ee1b4f, with its note in
 `doc/release_1.0.rst`. Both are released without sign-off. Releases are
 named by their commit, because the repository carries no tags. The checks
 that the release 1.0 note once called one-off are scripts now and were run
 on both releases ([release_checks](runs/release_checks.rst)).
 
 The RTL is frozen at commit 39d4565 (`doc/specification.rst`, section 9),
-with four changes since, listed there with their reasons: two flip-flops
+with five changes since, listed there with their reasons: two flip-flops
 that align each reset's assertion (review finding DR-12), the clock gates on
 every data-path bank (the requirements' clock gating throughout), the
-multiplier forms (the synthesis report), and the compressors written as
-functions that Icarus compiles (the four-state reset check). The frozen
+multiplier forms (the synthesis report), the compressors written as
+functions that Icarus compiles (the four-state reset check), and the
+register bridge's handshake across a clk_core reset (a failing test). The frozen
 outline is a 203.04 x 103.68 um die (21,051 um2) and a 198.72 x 99.36 um
 core (19,745 um2), sized for 52.8% utilization at the first synthesis. A
 trial synthesis with four generators gives 48,062 cells, 47.7% of that
@@ -121,9 +130,8 @@ signed off. It also needs OpenROAD-flow-scripts (`$FLOW_HOME`) with the ASAP7
 platform, Yosys with `read_slang`, OpenROAD, Verilator, Icarus Verilog,
 Python 3.11, and KLayout's Python module (`$PYTHON_EXE`) for `check-views`.
 
-Where the sign-off command can't judge an item, an own check stands in, and
-`signoff/pending` says so: the mutant that holds a clock-gate enable open,
-whose equivalence proof stops at the command's time limit, has the own check
+Where the sign-off command can't judge an item, an own check stands in: the
+mutant that holds a clock-gate enable open has the own check
 `gating-equivalence` as its stand-in, which compares the ports with most
 gates held open. The command also refuses a tighter
 `[limits] ir_drop_pct` in `signoff/glarus_cfr.toml` as a restated bar,
