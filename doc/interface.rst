@@ -218,7 +218,7 @@ Access while clk_core's domain is in reset         held by the bridge while CORE
 Access in the first cycle after clk_core reset     performed once after the reset ends
 Transfer in flight when clk_core resets            performed once after the reset ends
 Transfer answered just before clk_core resets      acknowledged and its effect lost, or performed once after the reset ends
-Transfer in flight when both domains reset         stays performed if the core performed it before its reset, else dropped, no cfg_ack
+Transfer in flight when both domains reset         stays performed if the core performed it before its reset, else dropped
 Table access held when clk_cfg resets              performed or abandoned by edge D, no cfg_ack
 Access performed when clk_cfg resets               stays performed, no cfg_ack
 Access in the first cycle after clk_cfg reset      performed normally
