@@ -157,8 +157,9 @@ and failed in the four-state reset check, which Icarus could not compile;
 commit 703f240 fixed the RTL. On commit 83e00c5 it passed in 29.5 minutes
 at low priority beside the sign-off runs of the sixth build, and on commit
 82954f1 in 34.1 minutes at the lowest priority beside the release run's
-detailed routing. The aim of 20 minutes is not met, most of it in synthesis
-and placement.
+detailed routing. On commit 5c3074b it passed in 14.3 minutes on an
+otherwise idle machine, within the aim of 20 minutes, with the mutants
+item open at 25 of 30 as the test command allows.
 
 ## Build
 
