@@ -206,25 +206,25 @@ PULSEk     {phase[1:0], tap}   [11:0] hi, [27:16] hq, both signed Q1.11
 Where requests can meet on one register, table or RAM, the outcome is fixed
 as given in the following table.
 
-=================================================  =========================================
-Case                                               Outcome
-=================================================  =========================================
-Table-set write while CTRL.MUTE = 0                dropped, STATUS.TABLE_LOCKED set, acknowledged with the register time
-Table-set read while CTRL.MUTE = 0                 returns 0, acknowledged with the register time
-Table-set access in the cycle after MUTE is set    held until the last unmuted sample leaves
-Table access and data path read, same RAM, cycle   table access wins, only muted samples in flight
-CTRL write while a table access is held            waits behind it, transfers are in order
-Access while clk_core's domain is in reset         held by the bridge while CORE_IN_RESET is 1, except BRIDGE_STATUS, which answers
-Access in the first cycle after clk_core reset     performed once after the reset ends
-Transfer in flight when clk_core resets            performed once after the reset ends
-Transfer answered just before clk_core resets      acknowledged and its effect lost, or performed once after the reset ends
-Transfer in flight when both domains reset         stays performed if the core performed it before its reset, else dropped
-Table access held when clk_cfg resets              performed or abandoned by edge D, no cfg_ack
-Access performed when clk_cfg resets               stays performed, no cfg_ack
-Access in the first cycle after clk_cfg reset      performed normally
-STATUS write and a new TABLE_LOCKED event          the event wins
-DROP_COUNT write and an uncancelled peak, cycle    the write wins, count 0
-=================================================  =========================================
+============================================================================================  =========================================
+Case                                                                                          Outcome
+============================================================================================  =========================================
+Table-set write while CTRL.MUTE = 0                                                           dropped, STATUS.TABLE_LOCKED set, acknowledged with the register time
+Table-set read while CTRL.MUTE = 0                                                            returns 0, acknowledged with the register time
+Table-set access in the cycle after MUTE is set                                               held until the last unmuted sample leaves
+Table access and data path read, same RAM, cycle                                              table access wins, only muted samples in flight
+CTRL write while a table access is held                                                       waits behind it, transfers are in order
+Access while clk_core's domain is in reset                                                    held by the bridge while CORE_IN_RESET is 1, except BRIDGE_STATUS, which answers
+Access in the first cycle after clk_core reset                                                performed once after the reset ends
+Transfer in flight when clk_core resets                                                       performed once after the reset ends
+Transfer answered just before clk_core resets                                                 acknowledged, a register write's effect lost with the reset and a table word kept, or performed once after the reset ends
+Transfer in flight when both domains reset, rst_cfg_n falling no later than rst_core_n rises  stays performed if the core performed it before its reset, else dropped
+Table access held when clk_cfg resets                                                         performed or abandoned by edge D, no cfg_ack
+Access performed when clk_cfg resets                                                          stays performed, no cfg_ack
+Access in the first cycle after clk_cfg reset                                                 performed normally
+STATUS write and a new TABLE_LOCKED event                                                     the event wins
+DROP_COUNT write and an uncancelled peak, cycle                                               the write wins, count 0
+============================================================================================  =========================================
 
 The core performs an access only while its synchronized request is high,
 and abandons a held access as soon as the request falls. A clk_cfg reset
@@ -268,15 +268,15 @@ A transfer that the core has answered (section 3) when rst_core_n falls is
 acknowledged only when a rising edge of clk_cfg comes after the answer and no
 later than the fall. The bridge's synchronizer then passes the answer before
 it passes the core reset, and cfg_ack follows at clk_cfg edge 3 after the
-answer. The effect of a write acknowledged this way is lost with the reset,
-and a read acknowledged this way returns the whole word that it read before
-the reset. Otherwise the transfer is not acknowledged, and it is performed
-once after the reset ends as above. A read then returns the word read after
-the reset (CTRL and THRESHOLD at their reset values), and a write takes
-effect. The core loads its response word only when it performs a request, and
-the bridge samples that word only while its request is still up, so the word
-cannot change while it is sampled. cfg_rdata never carries a zero word or a
-mix of two readings.
+answer. The effect of a register write acknowledged this way is lost with the
+reset, and a table word so written is kept. A read acknowledged this way
+returns the whole word that it read before the reset. Otherwise the transfer
+is not acknowledged, and it is performed once after the reset ends as above.
+A read then returns the word read after the reset (CTRL and THRESHOLD at
+their reset values), and a write takes effect. The core loads its response
+word only when it performs a request, and the bridge samples that word only
+while its request is still up, so the word cannot change while it is sampled.
+cfg_rdata never carries a zero word or a mix of two readings.
 
 When both domains reset with a transfer in flight and rst_cfg_n falls no
 later than rst_core_n rises, the clk_cfg reset clears the bridge's request
@@ -288,7 +288,8 @@ values until the clk_cfg reset clears the request at clk_cfg edge 3. The core
 never performs them when the reset sequence of the Glarus-CFR Integration
 Notes, section 4, is kept.
 
-Note 1: the effect of a write acknowledged just before a clk_core reset is
-lost with the reset. Software that resets the core must therefore wait for
-BRIDGE_STATUS.CORE_IN_RESET to clear and rewrite CTRL, which the reset
-returns to its reset value in any case.
+Note 1: the effect of a register write acknowledged just before a clk_core
+reset is lost with the reset, and a table word so written is kept. Software
+that resets the core must therefore wait for BRIDGE_STATUS.CORE_IN_RESET to
+clear and rewrite CTRL, which the reset returns to its reset value in any
+case.
