@@ -388,18 +388,43 @@ foreach entry $::ram_clock_pins {
   incr count
 }
 
+proc latest_flop_arrival {block} {
+  set latest 0.0
+  foreach inst [$block getInsts] {
+    if {![regexp {^(SDF|DFF)} [[$inst getMaster] getName]]} {
+      continue
+    }
+    set pin [get_pins [$inst getName]/CLK]
+    set clocks [get_property $pin clocks]
+    if {[llength $clocks] > 0 && [get_name [lindex $clocks 0]] eq "clk_core"} {
+      set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+    }
+  }
+  return $latest
+}
+
 # Delay buffers ahead of each RAM buffer, one at a time, while the RAM is
 # clocked more than half a buffer's delay before its registers' mean
+#
+# The registers that drive the RAMs are among the latest flip-flops, so the
+# target is also held a whole buffer's delay before the latest flip-flop.
+# A RAM then stays half a buffer ahead of it, which covers the routed wires:
+# on the build of commit ceb9970, GAIN1's RAM aimed at its registers' mean
+# came 4.3 ps after the latest flip-flop at SS.
+set step_delay 24.0
 set added 0
 for {set round 0} {$round < 8} {incr round} {
   estimate_parasitics -placement
+  set latest [latest_flop_arrival $block]
   set late {}
   foreach entry $rams {
     lassign $entry ram pin buffer tap
-    set target [mean_launch_arrival $ram]
+    set mean [mean_launch_arrival $ram]
+    set target [expr {min($mean, $latest - $step_delay)}]
     set arrival [get_property [get_pins [$ram getName]/$pin] arrival_max_rise]
-    puts [format "cts_repair: %s clocked at %.1f ps, its registers at %.1f ps (mean)" [$ram getName] $arrival $target]
-    if {$arrival < $target - 12.0} {
+    puts [format "cts_repair: %s clocked at %.1f ps, its registers at %.1f ps (mean), latest flip-flop %.1f ps" \
+      [$ram getName] $arrival $mean $latest]
+    if {$arrival < $target - $step_delay / 2} {
       lappend late $entry
     }
   }
