@@ -47,36 +47,36 @@ set_load 10 [all_outputs]
 # counts from the clock edge at the block's pin and holds the SS arrival at
 # the register nearest the mean arrival of its clock, late for -max and
 # early for -min, taken off an output delay. The clocks must be propagated.
-#   clk_core   late   267.96 ps   early   232.80 ps
-#   clk_cfg    late   123.61 ps   early   105.95 ps
+#   clk_core   late   269.46 ps   early   234.16 ps
+#   clk_cfg    late   123.86 ps   early   106.17 ps
 
 # ---------------------------------------------------------------------------
 # clk_core: sample input (west)
 # ---------------------------------------------------------------------------
 
 set sample_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid}]
-set_input_delay -max 667.96 -clock clk_core $sample_inputs
-set_input_delay -min 232.80 -clock clk_core $sample_inputs
+set_input_delay -max 669.46 -clock clk_core $sample_inputs
+set_input_delay -min 234.16 -clock clk_core $sample_inputs
 
 # ---------------------------------------------------------------------------
 # clk_core: sample output (east)
 # ---------------------------------------------------------------------------
 
 set sample_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid}]
-set_output_delay -max 87.04 -clock clk_core $sample_outputs
-set_output_delay -min -232.80 -clock clk_core $sample_outputs
+set_output_delay -max 85.54 -clock clk_core $sample_outputs
+set_output_delay -min -234.16 -clock clk_core $sample_outputs
 
 # ---------------------------------------------------------------------------
 # clk_cfg: register port (north)
 # ---------------------------------------------------------------------------
 
 set register_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*]}]
-set_input_delay -max 2123.61 -clock clk_cfg $register_inputs
-set_input_delay -min 105.95 -clock clk_cfg $register_inputs
+set_input_delay -max 2123.86 -clock clk_cfg $register_inputs
+set_input_delay -min 106.17 -clock clk_cfg $register_inputs
 
 set register_outputs [get_ports {cfg_ack cfg_rdata[*]}]
-set_output_delay -max 1876.39 -clock clk_cfg $register_outputs
-set_output_delay -min -105.95 -clock clk_cfg $register_outputs
+set_output_delay -max 1876.14 -clock clk_cfg $register_outputs
+set_output_delay -min -106.17 -clock clk_cfg $register_outputs
 
 # ---------------------------------------------------------------------------
 # Resets (north)
@@ -95,18 +95,18 @@ set_false_path -hold -from [get_ports {rst_core_n rst_cfg_n}]
 set core_scan_inputs [get_ports {scan_in[0] scan_in[1] scan_in[2] scan_in[3] scan_in[4]
   scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10] scan_in[11]
   scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -max 711.96 -clock clk_core $core_scan_inputs
-set_input_delay -min 232.80 -clock clk_core $core_scan_inputs
-set_input_delay -max 2123.61 -clock clk_cfg [get_ports {scan_in[15]}]
-set_input_delay -min 105.95 -clock clk_cfg [get_ports {scan_in[15]}]
+set_input_delay -max 713.46 -clock clk_core $core_scan_inputs
+set_input_delay -min 234.16 -clock clk_core $core_scan_inputs
+set_input_delay -max 2123.86 -clock clk_cfg [get_ports {scan_in[15]}]
+set_input_delay -min 106.17 -clock clk_cfg [get_ports {scan_in[15]}]
 
 set core_scan_outputs [get_ports {scan_out[0] scan_out[1] scan_out[2] scan_out[3] scan_out[4]
   scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9] scan_out[10] scan_out[11]
   scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -max 176.04 -clock clk_core $core_scan_outputs
-set_output_delay -min -232.80 -clock clk_core $core_scan_outputs
-set_output_delay -max 1876.39 -clock clk_cfg [get_ports {scan_out[15]}]
-set_output_delay -min -105.95 -clock clk_cfg [get_ports {scan_out[15]}]
+set_output_delay -max 174.54 -clock clk_core $core_scan_outputs
+set_output_delay -min -234.16 -clock clk_core $core_scan_outputs
+set_output_delay -max 1876.14 -clock clk_cfg [get_ports {scan_out[15]}]
+set_output_delay -min -106.17 -clock clk_cfg [get_ports {scan_out[15]}]
 
 # Scan data only moves in shift mode. In functional mode scan_en is held low,
 # so nothing that scan_in sets is ever captured.

@@ -48,8 +48,8 @@ set_load 10 [all_outputs]
 # counts from the clock edge at the block's pin and holds the SS arrival at
 # the register nearest the mean arrival of its clock, late for -max and
 # early for -min, taken off an output delay. The clocks must be propagated.
-#   clk_core   late   259.18 ps   early   228.51 ps
-#   clk_cfg    late   120.16 ps   early   103.48 ps
+#   clk_core   late   261.05 ps   early   230.17 ps
+#   clk_cfg    late   120.39 ps   early   103.66 ps
 
 # ---------------------------------------------------------------------------
 # clk_core: samples and scan chains 0 to 14
@@ -58,26 +58,26 @@ set_load 10 [all_outputs]
 set core_inputs [get_ports {s_axis_tdata[*] s_axis_tvalid scan_in[0] scan_in[1] scan_in[2]
   scan_in[3] scan_in[4] scan_in[5] scan_in[6] scan_in[7] scan_in[8] scan_in[9] scan_in[10]
   scan_in[11] scan_in[12] scan_in[13] scan_in[14]}]
-set_input_delay -max 5259.18 -clock clk_core $core_inputs
-set_input_delay -min 228.51 -clock clk_core $core_inputs
+set_input_delay -max 5261.05 -clock clk_core $core_inputs
+set_input_delay -min 230.17 -clock clk_core $core_inputs
 
 set core_outputs [get_ports {m_axis_tdata[*] m_axis_tvalid scan_out[0] scan_out[1] scan_out[2]
   scan_out[3] scan_out[4] scan_out[5] scan_out[6] scan_out[7] scan_out[8] scan_out[9]
   scan_out[10] scan_out[11] scan_out[12] scan_out[13] scan_out[14]}]
-set_output_delay -max 4740.82 -clock clk_core $core_outputs
-set_output_delay -min -228.51 -clock clk_core $core_outputs
+set_output_delay -max 4738.95 -clock clk_core $core_outputs
+set_output_delay -min -230.17 -clock clk_core $core_outputs
 
 # ---------------------------------------------------------------------------
 # clk_cfg: register port and scan chain 15
 # ---------------------------------------------------------------------------
 
 set register_inputs [get_ports {cfg_req cfg_write cfg_addr[*] cfg_wdata[*] scan_in[15]}]
-set_input_delay -max 5120.16 -clock clk_cfg $register_inputs
-set_input_delay -min 103.48 -clock clk_cfg $register_inputs
+set_input_delay -max 5120.39 -clock clk_cfg $register_inputs
+set_input_delay -min 103.66 -clock clk_cfg $register_inputs
 
 set register_outputs [get_ports {cfg_ack cfg_rdata[*] scan_out[15]}]
-set_output_delay -max 4879.84 -clock clk_cfg $register_outputs
-set_output_delay -min -103.48 -clock clk_cfg $register_outputs
+set_output_delay -max 4879.61 -clock clk_cfg $register_outputs
+set_output_delay -min -103.66 -clock clk_cfg $register_outputs
 
 # ---------------------------------------------------------------------------
 # Resets (north)
