@@ -19,6 +19,10 @@ if {$flop eq ""} {
   exit 1
 }
 
-[$flop findITerm SE] disconnect
+# The flow leaves the scan-enable tree dont_touch, and odb refuses to
+# disconnect a pin of such a net.
+set enable [$flop findITerm SE]
+[$enable getNet] setDoNotTouch 0
+$enable disconnect
 write_db build/glarus_cfr/final.odb
 puts "scan_enable_cut: SE of [$flop getName] left open"
