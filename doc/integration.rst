@@ -103,35 +103,35 @@ The models leave out the following, and the SoC must allow for each.
 The block's port budgets count from the mean arrival of its own clock tree,
 so the SoC clock tree must deliver ``clk_core`` and ``clk_cfg`` to the pins
 with the latency that the timing models give. The flow repairs hold inside
-the block to a margin of 15 ps at FF, and sign-off reads +13.2 ps at FF on
-the build of commit ceb9970, because flat timing at the SoC can read a block's
+the block to a margin of 15 ps at FF, and sign-off reads +13.7 ps at FF on
+the build of commit e3dbe1a, because flat timing at the SoC can read a block's
 internal hold 4 to 6 ps worse than the block alone. The RAM clock
 pins are sinks of the block's own ``clk_core`` tree and need nothing from the
 SoC.
 
 The insertion delay from each clock pin to the block's sinks is given in ps
-in the following table, for the build of commit ceb9970 (RTL of commit
+in the following table, for the build of commit e3dbe1a (RTL of commit
 af79669). It was measured on the routed database with its extracted
 parasitics and without derates, in one session for each corner
 (``make clock-tree``). The spread among the clk_core flip-flops comes from
 37 gated trees balanced against a small ungated one. Each RAM clock pin is
-fed ahead of the clock gate nearest to it. At TT and FF the RAMs lie within
-the flip-flops' spread. At SS two of them come later than the latest
-flip-flop, by 4.3 ps (GAIN1's RAM) and 1.5 ps (PULSE2's), which the block's
-own clock check reports as a miss.
+fed ahead of the clock gate nearest to it, and is delayed toward the mean
+arrival of the registers that drive it while it stays a buffer's delay
+before the latest flip-flop. At every corner the RAMs lie within the
+flip-flops' spread.
 
 ======  ========  ==========  ========  ========  ========
 Corner  Clock     Sinks            Min      Mean       Max
 ======  ========  ==========  ========  ========  ========
-SS      clk_core  flip-flops     229.7     255.5     294.0
-SS      clk_core  RAMs           249.4     276.2     298.3
-SS      clk_cfg   flip-flops     112.3     118.5     129.1
-TT      clk_core  flip-flops     170.4     189.2     226.5
-TT      clk_core  RAMs           184.6     204.8     219.5
-TT      clk_cfg   flip-flops      83.3      88.0      95.6
-FF      clk_core  flip-flops     136.6     151.6     187.6
-FF      clk_core  RAMs           147.5     164.1     176.4
-FF      clk_cfg   flip-flops      66.6      70.6      76.7
+SS      clk_core  flip-flops     231.6     256.9     297.2
+SS      clk_core  RAMs           250.7     269.0     283.9
+SS      clk_cfg   flip-flops     112.6     118.7     129.3
+TT      clk_core  flip-flops     171.8     190.3     229.1
+TT      clk_core  RAMs           185.4     199.5     211.2
+TT      clk_cfg   flip-flops      83.4      88.1      95.8
+FF      clk_core  flip-flops     137.6     152.4     189.9
+FF      clk_core  RAMs           148.1     160.0     169.7
+FF      clk_cfg   flip-flops      66.7      70.7      76.8
 ======  ========  ==========  ========  ========  ========
 
 The block's own SDC counts each port budget from the clock arrival at the
@@ -144,15 +144,15 @@ the clock arrives earlier, and the hand-off files are then stricter than
 sign-off by the difference. The clocks must be propagated, as in sign-off.
 ``make views`` resolves the budgets in one session for each mode on the
 routed database and its SS SPEF. The arrivals and budgets of the build of
-commit ceb9970 are given in ps in the following table.
+commit e3dbe1a are given in ps in the following table.
 
 =====  ========  ======  ======  ======  ================  ================
 Mode   Clock     Mean    Late    Early   Input -max        Output -max
 =====  ========  ======  ======  ======  ================  ================
-func   clk_core  250.36  267.96  232.80  400 to 667.96     355 to 87.04
-func   clk_cfg   115.87  123.61  105.95  2000 to 2123.61   2000 to 1876.39
-shift  clk_core  242.64  259.18  228.51  5000 to 5259.18   5000 to 4740.82
-shift  clk_cfg   111.86  120.16  103.48  5000 to 5120.16   5000 to 4879.84
+func   clk_core  251.82  269.46  234.16  400 to 669.46     355 to 85.54
+func   clk_cfg   116.07  123.86  106.17  2000 to 2123.86   2000 to 1876.14
+shift  clk_core  243.50  261.05  230.17  5000 to 5261.05   5000 to 4738.95
+shift  clk_cfg   112.02  120.39  103.66  5000 to 5120.39   5000 to 4879.61
 =====  ========  ======  ======  ======  ================  ================
 
 In func mode ``scan_en`` and ``test_mode`` must be held at 0. The func
@@ -238,7 +238,7 @@ bridge does not see the reset (Glarus-CFR Specification, section 6.2).
 
 In shift mode ``test_mode`` and ``scan_en`` are 1 and both clocks run at
 10 ns. Each of the 16 chains runs from ``scan_in[k]`` to ``scan_out[k]`` in
-one clock domain. The chains of the build of commit ceb9970, traced on its
+one clock domain. The chains of the build of commit e3dbe1a, traced on its
 routed database by ``scripts/write_scan_chains.tcl``, are given in the following
 table. An inverting chain delivers the complement of the bit
 shifted in.
@@ -273,14 +273,14 @@ cell        ``cell``, chain number, position, inversions from the scan input to
 A flip-flop holds the bit driven at ``scan_in[k]`` when its inversion count is
 even and the complement when it is odd, and a bit reaches ``scan_out[k]``
 complemented when the chain's count is odd. The chains of the build of
-commit ceb9970 hold no inverter between flip-flops, so every count equals the
+commit e3dbe1a hold no inverter between flip-flops, so every count equals the
 number of SDFH cells passed.
 
 The SoC chains the instances by connecting ``scan_out[k]`` of one instance to
 ``scan_in[k]`` of the next, so that every SoC chain stays in one clock domain.
 It times these connections with the shift-mode models. Their arcs count from
 the block's clock pins and so include the block's own clock insertion. The
-arcs of the build of commit ceb9970 are given in ps in the following table,
+arcs of the build of commit e3dbe1a are given in ps in the following table,
 for ideal clock pins, scan inputs without a driver and 10 fF on the scan
 outputs. The early clock-to-output is that of the routed netlist, because the
 models keep only the late one (section 1).
@@ -289,18 +289,18 @@ models keep only the late one (section 1).
 Corner  Chains  Setup at         Hold at          Clock-to-output  Clock-to-output
                 scan_in          scan_in          late, model      early, netlist
 ======  ======  ===============  ===============  ===============  ===============
-SS      0-14    -117.5 to -75.3  121.6 to 170.2   335.4 to 475.9   325.3 to 458.0
-SS      15      5.6              26.7             223.7            215.0
-FF      0-14    -79.2 to -41.9   74.2 to 100.3    194.2 to 273.4   189.1 to 265.1
-FF      15      -5.0             23.8             123.7            119.7
+SS      0-14    -118.0 to -67.3  115.1 to 170.1   335.3 to 497.0   325.1 to 475.6
+SS      15      5.5              26.7             223.4            214.7
+FF      0-14    -79.5 to -41.6   74.0 to 100.6    194.1 to 285.1   188.9 to 273.5
+FF      15      -5.0             23.9             123.5            119.4
 ======  ======  ===============  ===============  ===============  ===============
 
 The hold slack at ``scan_in[k]`` of the next instance is the early
 clock-to-output of ``scan_out[k]``, plus the SoC's wire delay, minus the hold
 arc of ``scan_in[k]``, minus the time by which the clock reaches the next
 instance's pin after the driving instance's pin. With equal clock arrivals and
-no wire, the slack at FF is at least 109.3 ps on the clk_core chains (chain 14)
-and 95.9 ps on the clk_cfg chain. Setup is no concern at the 10 ns shift clock.
+no wire, the slack at FF is at least 106.9 ps on the clk_core chains (chain 14)
+and 95.6 ps on the clk_cfg chain. Setup is no concern at the 10 ns shift clock.
 
 For timing the block's netlist, the project's shift constraints give every
 scan port 5000 ps of input or output delay and a minimum of 0 ps, counted from
@@ -350,7 +350,7 @@ Late clock-to-output            -5 to +5
 Early clock-to-output           -5 to +30
 ==============================  ================
 
-The results of the views of the build of commit ceb9970 are given in ps in
+The results of the views of the build of commit e3dbe1a are given in ps in
 the following table. The LEF, GDS and model checks passed on them. The check failed once before, on a copy of the views of an earlier
 build with one west pin moved 2 um off the edge and one scan_in hold arc of
 ``glarus_cfr_shift_ff.lib`` raised by 10%. It does not judge the SPEF against
@@ -360,11 +360,11 @@ the layout or the GDS below its top cell.
 Model                        Ports   Setup, hold     Late clock-to-    Early clock-to-
                                                      output            output
 ===========================  ======  ==============  ================  ================
-``glarus_cfr_ss.lib``        13      0.00            -1.32 to -0.50    +6.70 to +12.19
-``glarus_cfr_tt.lib``        13      0.00            -1.27 to -0.49    +4.09 to +8.26
-``glarus_cfr_ff.lib``        13      0.00            -1.25 to -0.50    +2.66 to +6.00
-``glarus_cfr_shift_ss.lib``  32      -0.01 to 0.00   -0.71 to -0.47    +6.46 to +17.21
-``glarus_cfr_shift_ff.lib``  32      0.00            -0.66 to -0.49    +2.83 to +8.54
+``glarus_cfr_ss.lib``        13      0.00            -1.32 to -0.50    +6.66 to +12.17
+``glarus_cfr_tt.lib``        13      0.00            -1.27 to -0.50    +4.05 to +8.21
+``glarus_cfr_ff.lib``        13      0.00            -1.24 to -0.50    +2.64 to +6.03
+``glarus_cfr_shift_ss.lib``  32      0.00 to +0.01   -0.72 to -0.47    +6.46 to +17.23
+``glarus_cfr_shift_ff.lib``  32      -0.01 to 0.00   -0.66 to -0.48    +2.83 to +8.72
 ===========================  ======  ==============  ================  ================
 
 The SDC check passes on this build. The 16 func-mode and 12 shift-mode port
@@ -377,7 +377,7 @@ the project SDC gave clk_core scan budgets 0.52 ps (late) and 0.40 ps
 (early) from the hand-off SDC's, while the func-mode budgets matched within
 0.22 ps. A timer other than OpenROAD's can therefore place the resolved
 budgets that far from sign-off's. That comparison was not repeated on the
-build of commit ceb9970. The check failed as intended on a copy of the fifth
+build of commit e3dbe1a. The check failed as intended on a copy of the fifth
 build's views whose shift clk_core input budget was raised by 1 ps, and
 before on a copy of an earlier build's views whose
 ``glarus_cfr.sdc`` still sourced the helper. In shift mode it frees

@@ -16,3 +16,5 @@ bridge_first_build,af79669 (fresh clone; make views end to end),route and sign-o
 bridge_slvt_swap,4abfd37 (same clone; from finish),finish,,,,0,0,,,driver of the net swapped to SLVT; far sinks 317.3 ps at SS and 326.9 ps at FF in the flow's routed session; not signed off
 bridge_fanout,aabe602 (same clone; from global route),route and electrical,,,,0,0,,,fanout limit 40 at the global-route repair; predistorter net passes; 37 SE pins of the split scan-enable tree over at SS (worst 335.9 ps)
 bridge_build,ceb9970 (same clone; from global route; views f5f2fce; signed off with make signoff SIGNOFF_FLAGS=--record),route and sign-off,14.4,0,13.2,0,0,6255,45.9,SIGNOFF OPEN: 29 passed; mutants 24 of 30 open (pending); own checks: clock-tree fails at SS (two RAM clock pins 4.3 and 1.5 ps after the latest flip-flop; pending) and gating-share fixed at 42cdb06; 43876 synthesized cells; 72.1 mW
+repeat_build,c8fea0c (fresh clone; make signoff SIGNOFF_FLAGS=--record),route and sign-off,14.4,0,13.2,0,0,6255,45.9,same GDS and SPEF without dates as the build of ceb9970; SIGNOFF OPEN: 29 passed; mutants 24 of 30 open; own checks fail on clock-tree alone (two RAM clock pins at SS 4.3 and 1.5 ps after the latest flip-flop); 127 min to views beside another build
+ram_clock_build,e3dbe1a (fresh clone; views d4bf743; make signoff SIGNOFF_FLAGS=--record),route and sign-off,13.9,0,13.7,0,0,6251,45.9,RAM clock delay target held a buffer's delay before the latest flip-flop; SIGNOFF OPEN: 29 passed; mutants 24 of 30 open (pending); own checks pass; RAM clocks at SS 250.7 to 283.9 ps within the flip-flops' 231.6 to 297.2 ps; 72.1 mW

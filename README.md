@@ -19,32 +19,32 @@ delay line in the middle, and the detector and coefficient unit in the west.
 
 ## Targets and results
 
-The routed figures come from the build of commit ceb9970: `make views` in a
-fresh clone of commit af79669 with an empty build folder, taken again from
-global route at commit ceb9970, and signed off there by `make signoff
-SIGNOFF_FLAGS=--record`
-([bridge_reset](runs/bridge_reset.rst)). Its RTL is that of commit af79669,
-in which the register bridge no longer performs a transfer twice across a
-clk_core reset, and its flow splits signal nets of more than 40 loads
-after global route. The multipliers of every unit are Booth or squarer rows
-in carry-save trees ([multiplier_study](runs/multiplier_study.rst)), and
-each RAM is clocked ahead of its nearest clock gate
-([clock_tree_hold](runs/clock_tree_hold.rst)).
+The routed figures come from the build of commit e3dbe1a: `make views`, `make
+handoff` and `make signoff SIGNOFF_FLAGS=--record` in a fresh clone with an
+empty build folder ([ram_clock](runs/ram_clock.rst)). Its RTL is that of
+commit af79669, in which the register bridge no longer performs a transfer
+twice across a clk_core reset ([bridge_reset](runs/bridge_reset.rst)), and
+its flow splits signal nets of more than 40 loads after global route. The
+multipliers of every unit are Booth or squarer rows in carry-save trees
+([multiplier_study](runs/multiplier_study.rst)), and each RAM is clocked
+ahead of its nearest clock gate
+([clock_tree_hold](runs/clock_tree_hold.rst)), delayed toward its registers
+but kept a buffer's delay before the latest flip-flop.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Throughput | 1 sample per cycle | 1.0 | bench `workload` |
 | Latency, constant | at most 80 cycles | 74 on RTL, synthesized and final netlist | bench `workload`, own check `netlist-latency` |
 | Peaks cancelled per 64 samples | NUM_PULSE_GEN (3 to 5) | 3, none dropped at capacity | bench `workload` |
-| Standard cells | about 52,000 (limit 104,000) | 43,876 synthesized, 44,326 placed | sign-off `size`, `placement` |
+| Standard cells | about 52,000 (limit 104,000) | 43,876 synthesized, 44,278 placed | sign-off `size`, `placement` |
 | Outline | 2:1 at 53% | frozen 198.72 x 99.36 um core, sized at 52.8% on the first synthesis; 45.9% routed | sign-off `goals`, own check `check-floorplan` |
-| Setup at SS with OCV | met | +14.4 ps func, met in shift | sign-off `slack` |
-| Hold at SS, TT and FF | met | +13.2 ps worst (FF), +22.4 ps TT, +36.8 ps SS, met in shift | sign-off `slack` |
-| Selector loop at SS with OCV | met within the SLVT cap | +183.2 ps, all LVT | `scripts/selector_loop.tcl` on the sign-off SPEF |
+| Setup at SS with OCV | met | +13.9 ps func, met in shift | sign-off `slack` |
+| Hold at SS, TT and FF | met | +13.7 ps worst (FF), +22.4 ps TT, +36.5 ps SS, met in shift | sign-off `slack` |
+| Selector loop at SS with OCV | met within the SLVT cap | +184.6 ps, all LVT | `scripts/selector_loop.tcl` on the sign-off SPEF |
 | SLVT share | at most 28% of cells | 0.2% | own check `cell-mix` |
 | Static IR drop | 3% per rail, 2.25% for the block | VDD 1.59%, VSS 1.92%, fed at the SoC's M8 crossings | sign-off `ir`, `goals` |
-| Clock skew, insertion (SS) | RAM pins within the flip-flops' spread, slew 60 ps at TT | flip-flops 229.7 to 294.0 ps, RAMs 249.4 to 298.3 ps: two RAMs late (miss, `signoff/pending`) | own check `clock-tree` |
-| Clock gating | throughout | 4,066 of 4,321 flip-flops behind 37 gates; idle power 46.3 mW | own checks `gating-share`, `gating-equivalence`, `make power-windows` |
+| Clock skew, insertion (SS) | RAM pins within the flip-flops' spread, slew 60 ps at TT | flip-flops 231.6 to 297.2 ps, RAMs 250.7 to 283.9 ps, slew 35.5 ps at TT | own check `clock-tree` |
+| Clock gating | throughout | 4,066 of 4,321 flip-flops behind 37 gates; idle power 46.2 mW | own checks `gating-share`, `gating-equivalence`, `make power-windows` |
 | Scan | 16 chains, clk_core chains within 5% | 15 of 278 to 279, one of 140; shift simulation passes | own check `scan-shift` |
 | Reset assertion | no asynchronous edge on a data pin or gate enable | none, on synthesized and final netlists | own check `reset-paths` |
 | DRC, LVS | clean | clean | sign-off `drc`, `lvs` |
@@ -59,19 +59,20 @@ at TT on the workload is 72.1 mW at sign-off (71.9 mW in release 1.1).
 
 ## Status
 
-The block is not signed off. On the build of commit ceb9970 the sign-off
+The block is not signed off. On the build of commit e3dbe1a the sign-off
 command ended `SIGNOFF OPEN` with 29 checks passed, the committed views
 among them, and one open: the mutants check catches 24 of 30 against a bar
-of 26 (specification, section 8). The project's own checks passed on the
-same database but for the clock check, in which two RAM clock pins come 4.3
-and 1.5 ps after the latest flip-flop at SS, and the gating share, whose
-list lacked the register file's new request flag and passes since commit
-42cdb06. `make check-views` passed on its views. The mutants item and the
-clock check stand in `signoff/pending`, and the figures above are recorded
-in `runs/signoff.csv`. `signoff run --release` was not run on this build,
-and the build was not repeated from a fresh clone at its last commit: its
-placement and clock tree come from the clone of commit af79669, and global
-route onward ran with the later flow scripts ([bridge_reset](runs/bridge_reset.rst)).
+of 26 (specification, section 8). The project's own checks all passed on
+the same database, and `make check-views` passed on its views. The mutants
+item stands in `signoff/pending`, and the figures above are recorded in
+`runs/signoff.csv`. The same build at commit c8fea0c, whose flow inputs
+equal those of commit ceb9970, gave that build's GDS and SPEF again, with
+the dates left out ([ram_clock](runs/ram_clock.rst)).
+
+`signoff run --release` on the build of commit e3dbe1a ended `SIGNOFF FAIL`
+on the mutants and on one planted fault, `scan_enable_cut`, whose own
+script could not cut a pin of the scan-enable tree that the flow keeps
+`dont_touch`. Commit 5c6dd9d mends the fault's script.
 
 The register bridge of this build takes a register transfer only after the
 core has seen the request low since its own reset, and a clk_core reset that
