@@ -119,7 +119,14 @@ routed database. Since the build of ceb9970 the flow keeps the scan-enable
 tree ``dont_touch``, and odb refuses to disconnect a pin of such a net. The
 script now clears the net's flag first (commit 5c6dd9d). On a copy of this
 build's database it plants the fault, and ``make scan-shift`` then ends
-``SCAN SHIFT FAIL (shift)``.
+``SCAN SHIFT FAIL (shift)``. The release run was repeated with the mended
+script on the same database:
+
+::
+
+    PASS  faults       9 of 9 items passed, 734 s
+    PASS  record       22 of 22 items passed, 0 s
+    SIGNOFF FAIL glarus_cfr (not signed off): 30 passed; failed: mutants; not applicable: frozen, antenna, levels
 
 Before and after
 ----------------

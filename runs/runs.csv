@@ -18,3 +18,4 @@ bridge_fanout,aabe602 (same clone; from global route),route and electrical,,,,0,
 bridge_build,ceb9970 (same clone; from global route; views f5f2fce; signed off with make signoff SIGNOFF_FLAGS=--record),route and sign-off,14.4,0,13.2,0,0,6255,45.9,SIGNOFF OPEN: 29 passed; mutants 24 of 30 open (pending); own checks: clock-tree fails at SS (two RAM clock pins 4.3 and 1.5 ps after the latest flip-flop; pending) and gating-share fixed at 42cdb06; 43876 synthesized cells; 72.1 mW
 repeat_build,c8fea0c (fresh clone; make signoff SIGNOFF_FLAGS=--record),route and sign-off,14.4,0,13.2,0,0,6255,45.9,same GDS and SPEF without dates as the build of ceb9970; SIGNOFF OPEN: 29 passed; mutants 24 of 30 open; own checks fail on clock-tree alone (two RAM clock pins at SS 4.3 and 1.5 ps after the latest flip-flop); 127 min to views beside another build
 ram_clock_build,e3dbe1a (fresh clone; views d4bf743; make signoff SIGNOFF_FLAGS=--record),route and sign-off,13.9,0,13.7,0,0,6251,45.9,RAM clock delay target held a buffer's delay before the latest flip-flop; SIGNOFF OPEN: 29 passed; mutants 24 of 30 open (pending); own checks pass; RAM clocks at SS 250.7 to 283.9 ps within the flip-flops' 231.6 to 297.2 ps; 72.1 mW
+release_run,e3dbe1a (same database; fault script of 5c6dd9d),release sign-off,13.9,0,13.7,0,0,6251,45.9,signoff run --release: SIGNOFF FAIL on mutants alone; 30 passed; faults 9 of 9; record 22 of 22 (first release run on this database failed also on the scan_enable_cut fault's script)

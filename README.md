@@ -72,7 +72,9 @@ the dates left out ([ram_clock](runs/ram_clock.rst)).
 `signoff run --release` on the build of commit e3dbe1a ended `SIGNOFF FAIL`
 on the mutants and on one planted fault, `scan_enable_cut`, whose own
 script could not cut a pin of the scan-enable tree that the flow keeps
-`dont_touch`. Commit 5c6dd9d mends the fault's script.
+`dont_touch`. Commit 5c6dd9d mends the fault's script, and the release run
+repeated with it on the same database fails on the mutants alone, with 30
+checks passed and all nine faults caught.
 
 The register bridge of this build takes a register transfer only after the
 core has seen the request low since its own reset, and a clk_core reset that
