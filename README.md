@@ -162,7 +162,10 @@ at low priority beside the sign-off runs of the sixth build, and on commit
 82954f1 in 34.1 minutes at the lowest priority beside the release run's
 detailed routing. On commit 5c3074b it passed in 14.3 minutes on an
 otherwise idle machine, within the aim of 20 minutes, with the mutants
-item open at 25 of 30 as the test command allows.
+item open at 25 of 30 as the test command allows. On commit 98b1448 it
+passed in 29.7 minutes in a clean clone with an empty HOME, on a machine
+otherwise idle, which is over the aim of 20 minutes; the cause of the longer
+run was not traced.
 
 ## Build
 
